@@ -218,7 +218,7 @@ def line_info(result):
     for c, codeword in enumerate(result.codewords):
         info |= codeword.outcome << (2 + 2 * c)
         if codeword.device is not None:
-            info |= (0x40 | codeword.device) << (6 + 7 * c)
+            info |= (1 | codeword.device << 1) << (6 + 7 * c)
         if codeword.mark_used:
             info |= 1 << (20 + c)
     if result.writeback_candidate:

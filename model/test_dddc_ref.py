@@ -292,6 +292,16 @@ def test_cases(directory):
         check(fabric == expected_data, f"decode record {n}: data differ")
         check(n < len(info) and info[n] & 3 == status, f"decode record {n}: info status")
 
+        # info fields at the positions that the vector folder's README gives
+        for c, word in enumerate(ref.dfi_to_codewords(line)):
+            outcome, _, device = brute_force(word, mark)
+            field = info[n] >> (6 + 7 * c) & 0x7F
+            check((info[n] >> (2 + 2 * c) & 3) == outcome, f"decode record {n}: info outcome {c}")
+            if device is not None:
+                check(field == (1 | device << 1), f"decode record {n}: info device of codeword {c}")
+            else:
+                check(field & 1 == 0, f"decode record {n}: info device flag of codeword {c}")
+
     for n, line in enumerate(pairs):
         for c, word in enumerate(ref.dfi_to_codewords(line)):
             outcome, _, _ = brute_force(word)

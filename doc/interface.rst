@@ -480,8 +480,11 @@ A write is accepted in a cycle with ``fab_wr_valid`` and ``fab_wr_ready`` high, 
 address, tag and data are taken from that cycle. The codec does not need ``fab_wr_valid``
 to stay high until it is accepted. ``fab_wr_ready`` can fall in any cycle. It is low while
 the codec is closed, while a bank has fewer than four free demand slots, while the
-recent-write set has fewer than three free entries, and in cycle 7 of every line read with
-a nonzero syndrome (cycle 0 being its DFI cycle). An accepted write is announced on
+recent-write set has fewer than three free entries, and, while ``CTRL.writeback_en`` is set,
+in cycle 7 of every line (cycle 0 being its DFI cycle) that has no uncorrectable codeword
+and corrects an unmarked device that is not in the saturated-device list looked up for
+it. That holds whether or not the line is then written back, for example when it turns
+out stale. An accepted write is announced on
 ``cmd_wq`` in cycle t+3 at the earliest, with its own tag, address and a demand slot.
 
 Fabric read return
@@ -620,7 +623,7 @@ resource. In it, t is the cycle in which a demand write is accepted on the fabri
        its exit in that cycle may use either value.
    * - corrected and fabric write on a bank
      - They never store in the same cycle, because ``fab_wr_ready`` is low in cycle 7 of
-       every line with a nonzero syndrome. The DFI read comes first, and each write takes
+       every line that can be written back. The DFI read comes first, and each write takes
        the bank that the read does not use.
    * - write-back with no free corrected slot in the free bank
      - The write-back is dropped, counted in ``WB_DROP_COUNT`` and marked in the line's log

@@ -303,12 +303,15 @@ state of the cycle before. It is high only while all of the following hold.
 * Each bank has at least four free demand slots, which covers every write accepted but not
   yet stored and the one that can be accepted next.
 * The recent-write set has at least three free entries (rule 4 below).
-* The cycle is not cycle 7 of a line whose syndromes are not all zero. Such a line may be
-  written back in its cycle 9, where a fabric write accepted in its cycle 7 would be
-  stored. Fabric and corrected writes therefore never store in the same cycle.
+* With write-back enabled, the cycle is not cycle 7 of a line that the solver will correct
+  at an unmarked device below saturation, with no uncorrectable codeword (known in solve3,
+  cycle 6). Such a line may be written back in its cycle 9, where a fabric write accepted
+  in its cycle 7 would be stored. Fabric and corrected writes therefore never store in
+  the same cycle.
 
-The last condition costs one cycle of fabric write acceptance for every line read with a
-nonzero syndrome (section Budgets).
+The last condition costs one cycle of fabric write acceptance for every line that can be
+written back. Lines with errors only at the marked device, uncorrectable lines and lines
+whose corrected device has saturated cost nothing (section Budgets).
 
 Corrected write
 ---------------
@@ -800,8 +803,11 @@ Budgets
      - signal on M1 to M7, supply only on M8 and M9
      - none yet
 
-Fabric writes are refused in one cycle for every line read with a nonzero syndrome
-(section Write paths). Reads and writes share at most 0.7 of the line rate on DRAM, so
-the sustained rate is not limited by this. During a stream of reads with errors, for
-example with a marked device, reads and fabric writes cannot both run at one line per
-cycle. One line per cycle each way therefore holds only while the lines read are clean.
+A fabric write is refused for one cycle for every line that can be written back (section
+Write paths). In that cycle the corrected line takes the bank instead, so the codec still
+stores and writes one line per cycle on DFI. Lines with errors only at the marked device,
+clean lines and uncorrectable lines cost no fabric cycle. The write throughput is therefore
+counted as lines written on DFI (demand and corrected), and the fabric's acceptance rate is
+reported beside it. A hard-failed device that is not yet marked can make every line a
+write-back candidate, and fabric writes then wait until the device is marked or its count
+saturates.

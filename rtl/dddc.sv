@@ -142,7 +142,7 @@ module dddc #(
   logic [1:0][7:0]       solve_device_value;
   logic [1:0]            solve_mark_used;
   logic [1:0][7:0]       solve_mark_value;
-  logic [1:0]            solve_writeback_hint;
+  logic                  solve_writeback_hint;
 
   // exit of the correction pipeline
   logic                  exit_valid;
@@ -360,9 +360,9 @@ module dddc #(
     .corr_status(corr_status)
   );
 
-  // A write-back can store six cycles after syn2. The solver knows in solve3 whether an unmarked
-  // device is in error, which is the cycle in which the write buffer must hold back a fabric write.
-  assign wb_expect = (|solve_writeback_hint) & ctrl_writeback_en;
+  // A write-back stores six cycles after syn2. The solver can tell in solve3, which is the cycle in
+  // which the write buffer must hold back a fabric write.
+  assign wb_expect = solve_writeback_hint & ctrl_writeback_en;
 
   dddc_hazard u_hazard (
     .clk(clk),

@@ -138,11 +138,18 @@ module dddc_read_return (
   // output register
   logic [5:0] out_index;
 
+  // status is a control output, so it is reset like the valid and never reads unknown
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fab_rd_valid <= 1'b0;
+      fab_rd_status <= dddc_pkg::STATUS_CLEAN;
     end else if (out_open) begin
       fab_rd_valid <= fresh_valid | drain_hit;
+      if (fresh_valid) begin
+        fab_rd_status <= fresh_status;
+      end else if (drain_hit) begin
+        fab_rd_status <= wait_status[wait_read];
+      end
     end
   end
 
@@ -151,13 +158,11 @@ module dddc_read_return (
       fab_rd_data <= fresh_data;
       fab_rd_addr <= fresh_addr;
       fab_rd_tag <= fresh_tag;
-      fab_rd_status <= fresh_status;
       out_index <= fresh_index;
     end else if (out_open & drain_hit) begin
       fab_rd_data <= buffer_rdata;
       fab_rd_addr <= drain_addr;
       fab_rd_tag <= drain_tag;
-      fab_rd_status <= wait_status[wait_read];
       out_index <= wait_index[wait_read];
     end
   end

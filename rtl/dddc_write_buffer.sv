@@ -427,11 +427,16 @@ module dddc_write_buffer (
     end
   end
 
+  // the corrected flag is a control output, so it is reset with the valid
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cmd_wq_valid <= 1'b0;
+      cmd_wq_corrected <= 1'b0;
     end else if (wq_open) begin
       cmd_wq_valid <= wq_load;
+      if (wq_load) begin
+        cmd_wq_corrected <= head_corrected;
+      end
     end
   end
 
@@ -440,7 +445,6 @@ module dddc_write_buffer (
       cmd_wq_slot <= order_head;
       cmd_wq_addr <= head_addr;
       cmd_wq_tag <= head_tag;
-      cmd_wq_corrected <= head_corrected;
     end
   end
 

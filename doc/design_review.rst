@@ -4,15 +4,18 @@ Design review
 
 The plan was reviewed against the requirements before any design work. Every finding is a
 fault shown by a concrete case, and every fix is part of the specification. A second
-reading of the fixed plan found six more cases, listed last. Nothing has run yet, so every
-test and run in the last column is planned.
+reading of the fixed plan found six more cases, listed last. The last column names the
+testbench run, protocol model or flow run that covers each row and its result. Bench runs
+are those of the top-level testbench on the RTL, and all eleven pass. Flow runs are listed
+in the run records, and the protocol models are described in the specification, section
+Ordering.
 
 First reading
 =============
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 6 30 9 28 27
 
    * - Id
      - Failing case
@@ -29,19 +32,20 @@ First reading
        compares the registered demand address. The queue entry is allocated at that edge
        with its address live in the compare, and a corrected write is announced only after
        its slot is written.
-     - planned: pipeline model, bench test with the demand write in every cycle from
-       ``cmd_rd`` to the slot write
+     - bench run ``hazards``, demand write in every cycle from 4 before ``cmd_rd`` to 2
+       after the announcement, passes. Pipeline model, no error in 572,924 states
    * - R2
      - A demand write is announced in cycle a. A scheduler with registered ports chose a
        read of its line for cycle a+1 before it saw the write. The read enters the tracker
        after the announcement, nothing marks it stale, and its write-back lands after the
        demand write.
      - serious
-     - A recent-write set holds every demand write until two cycles after its announcement
-       transfer, and a read that hits it starts stale. The interface states the scheduler's
-       two-cycle reaction time.
-     - planned: message model with both sides' port registers, bench test with the read
-       0 to 3 cycles after the transfer
+     - A recent-write set holds every demand write through cycle h+3 of its announcement
+       transfer h, and a read that hits it starts stale. The interface states the
+       scheduler's two-cycle reaction time.
+     - bench run ``hazards``, read 0 to 5 cycles after the transfer, written back only
+       from 3 on, passes. Message model, no error in 2,541,464 states. Pipeline model with
+       the entry released a cycle early fails, as expected
    * - R3
      - A corrected write sits in the ``cmd_wq`` register with ready low, or high in that
        very cycle. A demand write cancels it and frees its slot, the slot is reused, and
@@ -49,8 +53,8 @@ First reading
      - serious
      - A write loaded into the port register counts as announced. It is never cancelled
        and keeps its slot until its DFI write.
-     - planned: both models, bench tests of a cancel with ready low and in the transfer
-       cycle
+     - bench run ``hazards``, cancels with ready low and one cycle before, in and after the
+       take cycle, passes. Both models, no error
    * - R4
      - With the fabric stalled, six corrected lines are followed six cycles later by six
        clean lines, so two lines reach the output in each of six cycles. The return buffer
@@ -59,16 +63,18 @@ First reading
      - serious
      - A clean line takes the short path only when no corrected line reaches the output at
        the same edge. Otherwise it stays on the hold pipeline with a zero correction.
-     - planned: bench test of that alignment with the fabric stalled
+     - bench run ``stall``, that alignment with the fabric running and stalled, passes
    * - R5
      - With both ways at full rate, the DFI read uses one write-buffer bank every cycle and
        a fabric write the other. Write-backs never find a bank, and they vanish.
      - serious
      - The order on a bank is DFI read, corrected write, fabric write. ``fab_wr_ready``
-       drops for the cycle whose stored write would meet a write-back. With no free
-       corrected slot, a write-back is dropped, counted and logged.
-     - planned: sustained workload with both ways at full rate and corrected reads,
-       ``WB_DROP_COUNT`` checked
+       drops in cycle 7 of every line that can be written back. With no free corrected
+       slot, a write-back is dropped, counted and logged.
+     - bench run ``fullrate``, every read corrected beside full-rate writes (1,500
+       write-backs, none dropped), then 60 write-backs with the announcements held (32
+       queued, 28 dropped and counted), passes. Bench run ``workload``, 999 DFI writes per
+       1,000 cycles, passes
    * - R6
      - ``rst_n`` alone with 64 reads outstanding. Credits never return and the scheduler
        hangs. A read in the first cycle after release is lost, and every later DFI line is
@@ -77,8 +83,8 @@ First reading
      - The scheduler and the PHY's DFI side are reset with ``rst_n``. Credits start at 0
        and the codec returns 64 after its reset and table clear. DFI data with no
        outstanding read are dropped and raise a sticky error and ``irq_ue``.
-     - planned: bench tests of ``rst_n`` alone in mid-traffic, a read with the first
-       credit, and DFI data after reset
+     - bench run ``reset_core``, ``rst_n`` alone in mid-traffic, a read with the first
+       credit and DFI data with no read outstanding, passes
    * - R7
      - ``rst_n`` asserts 300 ps after an edge. ``fab_wr_ready`` resets at the next edge
        only, so the fabric completes a write that the codec then drops. ``cmd_wq`` and
@@ -86,14 +92,17 @@ First reading
      - serious
      - Valid, ready, enable and credit outputs are gated by their domain's reset at the
        pin.
-     - planned: bench test asserting each reset in a cycle with a transfer pending
+     - bench runs ``reset_core`` and ``reset_apb``, outputs checked low in every cycle of
+       each reset, pass
    * - R8
      - Device 9 has failed and is not marked. Codeword 0 has device 9 alone (corrected)
        and codeword 1 devices 9 and 22 (uncorrectable). The line is written back with fresh
        check symbols, and the next read of codeword 1 is clean with two wrong symbols.
      - serious
-     - A line is written back only when no codeword is uncorrectable.
-     - planned: bench test of that line, read back after the write-back window
+     - A line is written back only when no codeword is uncorrectable, and it is returned
+       as received in both codewords.
+     - bench run ``inject``, the line without and with device 9 marked, read back after
+       the write-back window, passes
    * - R9
      - The mark and count macros power up random. About half the entries carry a false
        mark, counts start saturated, and the four-state run shows X on ``fab_rd_status``
@@ -101,8 +110,8 @@ First reading
      - serious
      - A 256-cycle walk clears both tables after each ``rst_n`` with the ports closed. The
        SRAM wrappers hold chip enable low while ``scan_en`` is high.
-     - planned: bench run from random memory contents, four-state run, shift followed by
-       reset and traffic
+     - bench run ``reset_core``, tables made dirty and cleared by the walk, passes.
+       Four-state run and a shift followed by reset and traffic planned
    * - R10
      - The read return column faced west into a 4.3 um gap in front of the error-count
        macro, with 1,024 data pins and about 2,600 hold buffers, while its output stage
@@ -110,121 +119,134 @@ First reading
      - serious
      - The column is mirrored (MY) with its pins facing a 24 um east strip that holds the
        output stage. The small tables moved north.
-     - planned: placement density and global-route congestion of the east strip at the
-       first full pass
+     - planned: placement density and global-route congestion of the east strip in the
+       220 x 275 um outline
    * - R11
      - The write buffer's 12 um channel faced 2,084 pins and needed 814 um2 of registers,
        muxes and hold buffers, 72% of its area before taps and 106% with a skid.
      - serious
      - The channel is 24 um wide and holds the bank registers and hold buffers only (36%,
        estimate).
-     - planned: placement density and global-route overflow in the channel at the first
-       full pass
+     - planned: placement density and global-route overflow in the channel in the
+       220 x 275 um outline
    * - R12
      - With point feeds on M9 50 um apart, the SRAM clusters at about 3 W/mm2 see about
        5.6% static drop against 3%.
      - serious
      - Each bump feeds over its 16 um pad, the M8 and M9 mesh is denser over the SRAM
        clusters, and the bump map is in the integration notes.
-     - planned: sign-off IR per rail at the first full pass, both outlines
+     - planned: sign-off IR per rail in both outlines with that bump map
    * - R13
      - 17,000 to 20,000 flops give 9,800 to 11,300 um2 of routed cells. In 180 x 225 um
        that is 54 to 57% in the base outline and 57 to 61% after the strip, above 56%.
        32 chains of 450 hold only 14,400 flops.
      - serious
-     - The outline is 190 x 237.5 um (49.8% and 52.4%, estimates) and chains hold up to
-       650 flops. The outline is set again from the first full pass.
-     - planned: cell count at the first synthesis, utilization at the first full pass
+     - The outline became 190 x 237.5 um with chains of up to 650 flops, to be set again
+       from the first synthesis. That count was 83,040 cells and 23,247 flops, so the
+       outline is now 220 x 275 um (47.4% at placement, estimate) and chains hold up to
+       750 flops.
+     - flow runs ``place-04`` to ``place-06``: 63.9% in 190 x 237.5 um and chains of 747,
+       floorplan check fails both, outline and chains set again. The 220 x 275 um outline
+       is planned
    * - M1
      - One solver lane cannot keep up with a marked device, because DFI has no
        back-pressure.
      - minor
      - The release is built with two lanes, and only two are implemented.
-     - planned: sustained workload with a marked device
+     - bench run ``workload``, eight marked rank and bank entries at full read rate, 1,000
+       lines per 1,000 cycles, passes
    * - M2
      - A ready sampled a cycle late drops or repeats a transfer.
      - minor
      - ``fab_rd_ready``, ``cmd_wq_ready`` and ``cmd_scrub_ready`` enable their output
        registers directly.
-     - planned: bench tests with each ready toggled every cycle
+     - bench runs ``stall``, ``scrub`` and ``random`` (seeds 1 and 2), random ready on
+       all three, pass
    * - M3
      - At high event rates the error log would wrap within one APB read, and a 64-bit entry
        could tear across two 32-bit reads.
      - minor
      - The log stops when full and counts its drops. Reading ``LOG_LO`` latches the whole
        entry.
-     - planned: bench test filling the log and reading it during appends
+     - bench run ``registers``, the log filled (128 held, 4 refused and counted), and
+       ``reset_apb``, ``presetn`` in each cycle of a ``LOG_LO`` read, pass
    * - M4
      - The count read-modify-write serves about half an event per cycle.
      - minor
      - None to the rate, since counts are statistics. Merged and dropped events are
        counted, and the specification states that a soft error read several times counts
        each time.
-     - planned: bench test with error bursts, counters checked
+     - bench run ``registers``, six events of one device in a burst (count 4, merged 2,
+       dropped 0), passes
    * - M5
      - A slot leaks if the scheduler merges an announced corrected write into a demand
        write.
      - minor
      - The interface requires every announced slot to be written exactly once.
-     - planned: bench scheduler model writes every slot once and checks that all slots
-       are free at the end
+     - every bench run, whose scheduler writes each announced slot once and checks every
+       write-back against the counters, passes
    * - M6
      - A second hard-failed device in a marked rank and bank would fill every corrected
        slot.
      - minor
      - Write-back is suppressed for devices whose count has saturated (see S6).
-     - planned: bench test with a marked and a saturated device
+     - bench run ``inject``, a second device in a marked rank and bank written back seven
+       times and not after its count saturates, passes
    * - M7
      - A ``rst_n`` shorter than the APB crossing could replay a pending access.
      - minor
      - ``rst_n`` lasts at least three ``pclk`` periods, and an access completes once.
-     - planned: bench test of ``rst_n`` at its minimum length in each cycle of an APB
-       access
+     - bench run ``reset_apb``, ``rst_n`` at 30 ns in each cycle of an APB write and both
+       resets together, passes
    * - M8
      - A general field inverse and multiply in one solver stage takes 870 to 1,190 ps.
      - minor
      - The solver uses tables of alpha^-k and 1/(1 + alpha^k).
-     - planned: setup timing at SS after synthesis
+     - flow runs ``place-04`` to ``place-06``, setup met at placement with ideal clocks
    * - M9
      - The same-cycle cancel fits for the 32-entry queue (about 290 ps in LVT against
        about 400 ps), but not with the 64-entry tracker on the same compare.
      - minor
      - The tracker compares the registered demand address.
-     - planned: timing of the ``fab_wr_addr`` paths after synthesis
+     - flow run ``place-04``, ``fab_wr_addr`` to the queue met with 38.2 ps of slack at
+       placement, ideal clocks
    * - M10
      - South pins were placed under macros.
      - minor
-     - APB, interrupt and test pins stay at x 34 to 130 um.
-     - planned: floorplan check of pin sides
+     - APB, interrupt and test pins stay west of the read return column (x 39 to 160 um).
+     - floorplan check of pin sides and zones, passes in runs ``place-01`` to ``place-06``
    * - M11
      - Sign-off's utilization counts the whole core, keep-out included.
      - minor
      - The specification's utilization is over the core less the keep-out and is measured
        by the project's own check. Both figures are reported.
-     - planned: floorplan check at the first full pass
+     - floorplan check of every placement run (63.9% in ``place-04``)
    * - M12
      - West, east and south pins placed from the current outline would move in the second
        revision.
      - minor
      - They are placed from the base outline, and north pins from the north edge.
-     - planned: pin comparison between the two outlines
+     - planned: pin comparison between the two outlines of 220 um width
    * - M13
      - Bank steering has no bank when every free demand slot lies in the bank being read.
      - minor
      - Ready is computed per bank (see S4).
-     - planned: as S4
+     - as S4
 
 Second reading
 ==============
 
+The Result column records whether each case held in the design as built.
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 6 24 8 24 14 24
 
    * - Id
      - Failing case
      - Severity
      - Fix
+     - Result
      - Covered by
    * - S1
      - A demand write is accepted in cycle 8 of a corrected line, the cycle that ends at
@@ -234,15 +256,20 @@ Second reading
      - serious
      - A comparator between the port's demand address and the address of the line leaving
        correction makes the line stale in that cycle.
-     - planned: pipeline model, bench test with the demand write in cycle 8 of a
-       corrected line
+     - built, but the case does not fail without it. The write-back is stored in cycle 9
+       and announced ahead of the demand write, which then overwrites it. The comparator
+       saves that write-back
+     - pipeline model without the comparator, no error in 600,712 states. Bench run
+       ``hazards``, demand write in cycle 8, passes
    * - S2
      - A demand write cancels a corrected write at the edge where the ``cmd_wq`` register
        loads it. The queue frees the slot while the scheduler is told to write it.
      - serious
      - The cancel wins and suppresses the load. The slot is freed when the announcement
        order skips it.
-     - planned: both models, bench test with the demand write in the load cycle
+     - fixed
+     - pipeline model, fails without the fix. Bench run ``hazards``, demand write in the
+       take cycle, passes
    * - S3
      - With demand writes accepted every cycle and ``cmd_wq_ready`` low, the 16-entry
        recent-write set fills. A read of an unannounced write's line then starts clean and
@@ -250,8 +277,9 @@ Second reading
      - serious
      - ``fab_wr_ready`` stays low unless the set has room for every write that can still
        be accepted, three free entries.
-     - planned: bench test of a write burst with ``cmd_wq_ready`` low and reads of the
-       same lines
+     - fixed
+     - both models, fail without the fix with one entry. A bench test of a write burst
+       with ``cmd_wq_ready`` low is planned
    * - S4
      - An accepted fabric write finds its only free demand slots in the bank that the DFI
        read uses in its store cycle, and has nowhere to go.
@@ -259,7 +287,9 @@ Second reading
      - ``fab_wr_ready`` needs four free demand slots in each bank, enough for every write
        accepted but not yet stored. A write-back is dropped and counted when the other
        bank has no free corrected slot.
-     - planned: bench test with DFI reads held on the bank that holds the free slots
+     - fixed
+     - bench runs ``workload`` and ``fullrate`` pass. A test with DFI reads held on the
+       bank that holds the free slots is planned
    * - S5
      - The reset gating at the pins changes handshakes in mid-cycle into a fabric that
        keeps running. A ready that falls mid-cycle and read requests that never return
@@ -267,11 +297,14 @@ Second reading
      - serious
      - The fabric's port logic and its outstanding codec requests are reset with
        ``rst_n``, as the interface states.
-     - planned: bench test of ``rst_n`` in mid-traffic with the fabric model reset with it
+     - already handled by the reset rule of the interface
+     - bench run ``reset_core``, the fabric model reset with ``rst_n`` in mid-traffic,
+       passes
    * - S6
      - The write-back decision needs the error counts of the line's rank and bank, but the
        single-port count table cannot be read at every exit beside its read-modify-writes.
      - minor
      - Saturated devices are recorded in the spare bits of the mark entry, carried from the
        lookup at read issue through the tracker, and used by the write-back condition.
-     - planned: bench test with a saturated device, ``WB_COUNT`` checked
+     - fixed
+     - bench run ``inject``, a saturated device no longer written back, passes

@@ -19,13 +19,13 @@ Outlines
      - Base outline
      - Second outline
    * - size
-     - 190 x 237.5 um
-     - 190 x 225.625 um
+     - 220 x 275 um
+     - 220 x 261.25 um
    * - north edge
-     - y = 237.5 um
-     - y = 225.625 um, 11.875 um lower
+     - y = 275 um
+     - y = 261.25 um, 13.75 um lower
    * - keep-out
-     - x 0 to 31.67, y 0 to 31.67 um
+     - x 0 to 36.67, y 0 to 36.67 um
      - the same
    * - west, east and south pins
      - as placed
@@ -35,29 +35,31 @@ Outlines
      - same order and x, on the new north edge
 
 The second outline exists because the scheduler to the north grew, and its floorplan
-still awaits approval. The chip uses one of the two. The strip from y = 224 um to the top
+still awaits approval. The chip uses one of the two. The strip from y = 259 um to the top
 carries no west or east pins in either outline, so the neighbours' pins line up with both.
 The pin comparison between the outlines is part of the hand-off.
 
 Keep-out
 --------
 
-The square at the south-west corner, 31.67 um on a side (one sixth of the width), is
+The square at the south-west corner, 36.67 um on a side (one sixth of the width), is
 reserved for the PHY's process, voltage and temperature monitor. The block puts no cells,
-no M1 to M4 shapes and no pins in it, and the abstract leaves M1 to M4 free there. The
-block's upper supply grid (M5 and above) and one bump pad may cross it.
+no rows, no M1 to M4 shapes and no pins in it, and the abstract leaves M1 to M4 free there.
+The block's supply grid on M5 and above crosses it, and so do the pads of two bumps (the
+``VDD`` bump at x 10, y 12.5 and the ``VSS`` bump at x 35, y 37.5 um).
 
 
 Pins
 ====
 
-Signal pins sit on the block edge on the layers below. Every switching pin has a buffer
-behind it, and every output comes from a register. Timing budgets at the pins are given in
-the interface specification, section Ports.
+Signal pins sit on the block edge on the layers below, spread evenly over each span.
+Within each span, successive pins alternate between the edge's two layers. Every switching
+pin has a buffer behind it, and every output comes from a register. Timing budgets at the
+pins are given in the interface specification, section Ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 22 12 20
+   :widths: 12 30 26 12 20
 
    * - Edge
      - Ports
@@ -66,26 +68,33 @@ the interface specification, section Ports.
      - Pins
    * - west
      - ``dfi_*``
-     - y 34 to 224
+     - y 39.0 to 259.0
      - M4, M6
      - 1,154
    * - east
-     - ``fab_*``
-     - y 2 to 224
+     - ``fab_rd_*``
+     - y 2.0 to 130.0
      - M4, M6
-     - 1,114
+     - 558
+   * - east
+     - ``fab_wr_*``
+     - y 131.0 to 259.0
+     - M4, M6
+     - 556
    * - north
      - ``cmd_*``
-     - x 166 to 188
+     - x 170.22 to 218.0
      - M5, M7
      - 149
    * - south
      - ``apb_*``, ``irq_*``, clocks, resets, ``scan_*``, ``test_mode``
-     - x 34 to 130
+     - x 39.0 to 160.0
      - M5, M7
      - 153
 
-Within each edge, successive pins alternate between the edge's two layers.
+West and east pins start 2.33 um above the keep-out and end 2.25 um below the second
+outline's north edge. South pins start at the same distance from the keep-out and end
+2.75 um west of the read return macros. Buses run from bit 0 in the order given below.
 
 West edge
 ---------
@@ -93,66 +102,73 @@ West edge
 The DFI pins follow the PHY's byte-lane order, device 0 at the south. Devices 0 to 15 are
 the data lanes of the first channel, 16 and 17 its check lane, 18 to 33 the data lanes of
 the second channel, and 34 and 35 its check lane, so ascending device numbers are
-ascending byte lanes of the pair. Each device has a group of 32 pins, about 5.3 um high:
-its 16 ``dfi_rddata`` bits (beat 0 to 3, each bit 0 to 3) followed northwards by its 16
-``dfi_wrdata`` bits in the same order. Bit ``j`` of device ``d`` in beat ``b`` is bit
-``144*b + 4*d + j`` of either bus. ``dfi_rddata_valid`` and ``dfi_wrdata_en`` sit between
-devices 17 and 18, at the boundary of the two channels. The pins start 2.3 um above the
-keep-out.
+ascending byte lanes of the pair. Each device has a group of 32 pins, about 6.1 um high.
+In it the bits run from beat 0 to beat 3 and within a beat from bit 0 to bit 3, and each
+``dfi_rddata`` bit is followed by the ``dfi_wrdata`` bit of the same index. Bit ``j`` of
+device ``d`` in beat ``b`` is bit ``144*b + 4*d + j`` of either bus. ``dfi_rddata_valid``
+and ``dfi_wrdata_en`` follow device 17, at the boundary of the two channels.
 
 East edge
 ---------
 
-The read return is in the south half, y 2 to 113 um, and the fabric write port in the
-north half, y 113 to 224 um. In each half the data bytes run upwards from byte 0, followed
-by status (read only), tag, address, valid and ready. ``fab_wr_addr`` therefore ends at
-the north end, beside the hazard queue that compares it in the same cycle.
+From the south: ``fab_rd_data``, ``fab_rd_status``, ``fab_rd_tag``, ``fab_rd_addr``,
+``fab_rd_valid`` and ``fab_rd_ready`` in the south half, then ``fab_wr_data``,
+``fab_wr_tag``, ``fab_wr_addr``, ``fab_wr_valid`` and ``fab_wr_ready`` in the north half.
+``fab_wr_addr`` therefore ends at the north end, beside the hazard queue that compares it in
+the same cycle.
 
 North edge
 ----------
 
-From the west: read issue (``cmd_rd_valid``, address, rank and bank, tag, scrub flag,
-``cmd_rd_credit``), write issue, write announcement and scrub request, each bus in bit
-order. In the second outline these pins keep their x positions and order on the lower edge.
+From the west: ``cmd_rd_valid``, ``cmd_rd_addr``, ``cmd_rd_rank_bank``, ``cmd_rd_tag``,
+``cmd_rd_scrub``, ``cmd_rd_credit``, ``cmd_wr_valid``, ``cmd_wr_slot``, ``cmd_wq_valid``,
+``cmd_wq_ready``, ``cmd_wq_slot``, ``cmd_wq_addr``, ``cmd_wq_tag``, ``cmd_wq_corrected``,
+``cmd_scrub_valid``, ``cmd_scrub_ready`` and ``cmd_scrub_addr``. In the second outline these
+pins keep their x positions and order on the lower edge.
 
 South edge
 ----------
 
-From the west: ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, the 32 chain ports with
-``scan_in[i]`` beside ``scan_out[i]``, then ``pclk``, ``presetn``, the APB inputs,
-``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_ce`` and ``irq_ue``. The span ends at
-x = 130 um, clear of the read return macros above it.
+From the west: ``scan_in``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_ce``, ``irq_ue``,
+``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_out``.
 
 
 Power
 =====
 
 The block has one supply, ``VDD`` and ``VSS``. M8 and M9 carry its mesh and no signals.
-The IR analysis assumes flip-chip bumps over the block, 50 um apart on each rail, each
-feeding the M9 mesh over its 16 um pad.
+The IR analysis assumes flip-chip bumps over the block, on a 50 um grid for each rail,
+with the two rails offset by 25 um in x and y. Centres are in um from the south-west corner
+of the base outline, and they stay at the same place on the die in the second outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 23 23
+   :widths: 12 30 34 24
 
    * - Rail
-     - Bump centres (um, from the south-west corner)
-     - Base outline
-     - Second outline
+     - Columns (x)
+     - Rows (y)
+     - Bumps
    * - ``VDD``
-     - x = 25 + 50i, y = 25 + 50j
-     - 20 bumps
-     - 16 bumps
+     - 10, 60, 110, 160, 210
+     - 12.5, 62.5, 112.5, 162.5, 212.5, 262.5
+     - 30
    * - ``VSS``
-     - x = 50 + 50i, y = 25 + 50j
-     - 15 bumps
-     - 12 bumps
+     - 35, 85, 135, 185
+     - 37.5, 87.5, 137.5, 187.5, 237.5
+     - 20
 
-Only bumps whose pad lies wholly inside the outline are counted, so the second outline
-loses the row at y = 225 um. The SRAM power used is 5 mW for each of the six 64x256 macros
-and 2 mW for each of the three others, 36 mW in all, and cell power comes from the
-sustained workload's activity. If the chip's bump grid lies differently over the block,
-the IR run has to be repeated with that map.
+Each bump is a 16 um pad over the M9 straps. The IR run feeds every M9 strap of the bump's
+rail whose centre lies under the pad, or the nearest strap where none does, at the pad's
+centre and 7 um north and south of it. In the second outline the ``VDD`` row at y = 262.5 um
+lies beyond the north edge, and only its south feed points (y = 255.5 um) remain on the
+die. The IR run of the second outline with this map has not been made.
+
+The SRAM power used is 5 mW for each of the six 64x256 macros and 2 mW for each of the three
+others, 36 mW in all, and cell power comes from the sustained workload's activity. If the
+chip's bump grid lies differently over the block, the IR run has to be repeated with that
+map.
 
 The block's limit is a static drop of 3% per rail, measured from the bump pads. Drop in
 the package and above the pads adds to it and belongs to the chip's own budget.
@@ -185,7 +201,7 @@ Clocks and resets
 ``rst_n`` must reset the scheduler, the PHY's DFI side and the fabric's port logic with its
 outstanding codec requests, together with the codec. The simplest wiring is one reset net
 for all four. The neighbours must be in reset whenever ``rst_n`` is low and out of reset
-before the codec opens, about 260 ``clk`` cycles after ``rst_n`` rises, so that the scheduler
+before the codec opens, 258 or 259 ``clk`` cycles after ``rst_n`` rises, so that the scheduler
 counts the 64 read credits from 0 and the fabric sees ``fab_wr_ready`` rise. Valid, ready,
 enable and credit outputs fall within one ``clk`` period of ``rst_n`` falling, without a
 clock edge.
@@ -200,8 +216,9 @@ in ``pclk``.
 Test
 ====
 
-The block has full scan with 32 chains of at most 650 flops, 31 for ``clk`` flops and one
-for ``pclk`` flops. In ``shift`` mode ``scan_en`` and ``test_mode`` are high, and the tester
+The block has full scan with 32 chains of at most 750 flops, 31 for ``clk`` flops and one
+for ``pclk`` flops. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the
+``pclk`` chain is the last. In ``shift`` mode ``scan_en`` and ``test_mode`` are high, and the tester
 drives ``clk`` and ``pclk`` at 100 MHz. ``test_mode`` also makes both resets act straight
 from their pins. The chain flops have inverting scan outputs, so the polarity of each
 chain follows from its stitched order, which the netlist gives. In functional mode

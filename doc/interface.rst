@@ -161,7 +161,7 @@ East edge, fabric read return
      - out
      - 2
      - clk
-     - not reset, meaningful with ``fab_rd_valid``
+     - 0 (clean) in reset, meaningful with ``fab_rd_valid``
      - 400 / 462
 
 North edge, command side
@@ -259,7 +259,7 @@ North edge, command side
      - out
      - 1
      - clk
-     - not reset, meaningful with ``cmd_wq_valid``
+     - 0 in reset, meaningful with ``cmd_wq_valid``
      - 400 / 462
    * - ``cmd_scrub_valid``
      - out
@@ -449,9 +449,10 @@ Line status
      - corrected, the marked device changed
    * - 3
      - uncorrectable
-     - as received
+     - all 512 bits as received, in both codewords
 
-The status is the worse of the two codewords' outcomes.
+The status is the worse of the two codewords' outcomes. An uncorrectable line is returned
+exactly as received, even when one of its codewords alone would have been corrected.
 
 
 Transfers
@@ -478,14 +479,21 @@ Fabric write
 
 A write is accepted in a cycle with ``fab_wr_valid`` and ``fab_wr_ready`` high, and its
 address, tag and data are taken from that cycle. The codec does not need ``fab_wr_valid``
-to stay high until it is accepted. ``fab_wr_ready`` can fall in any cycle. It is low while
-the codec is closed, while a bank has fewer than four free demand slots, while the
-recent-write set has fewer than three free entries, and, while ``CTRL.writeback_en`` is set,
-in cycle 7 of every line (cycle 0 being its DFI cycle) that has no uncorrectable codeword
-and corrects an unmarked device that is not in the saturated-device list looked up for
-it. That holds whether or not the line is then written back, for example when it turns
-out stale. An accepted write is announced on
-``cmd_wq`` in cycle t+3 at the earliest, with its own tag, address and a demand slot.
+to stay high until it is accepted. ``fab_wr_ready`` can fall in any cycle, and it is low
+in each of these cases:
+
+* while the codec is closed,
+* while a bank has fewer than four free demand slots,
+* while the recent-write set has fewer than three of its 16 entries free,
+* while ``CTRL.writeback_en`` is set, in cycle 7 of every line that can be written back
+  (cycle 0 being its DFI cycle). Such a line has no uncorrectable codeword and corrects,
+  in at least one codeword, an unmarked device that is not in the saturated-device list
+  looked up for it. Ready is low in that cycle whether or not the line is then written
+  back, for example when it turns out stale. Clean lines, uncorrectable lines and lines
+  with errors only at the marked device leave it high.
+
+A write accepted in cycle t is announced on ``cmd_wq`` in cycle t+3 at the earliest, with
+its own tag, address and a demand slot.
 
 Fabric read return
 ------------------
@@ -502,11 +510,12 @@ A read is issued by ``cmd_rd_valid`` for one cycle with its address, rank and ba
 tag and scrub flag. ``cmd_rd_rank_bank`` indexes the mark and count tables. The scheduler
 holds a credit count that starts at 0, adds one for every cycle with ``cmd_rd_credit`` high
 and subtracts one for every ``cmd_rd_valid``, and it never issues a read without a
-credit. After the codec opens, it pulses ``cmd_rd_credit`` in 64 consecutive cycles, the
-first two cycles after ``STATUS.ready`` rises. It then returns one credit for every line
-that leaves, in the cycle after it leaves at the earliest. A demand line leaves at its
-fabric transfer and a scrub line at its exit edge, cycle 8 of the line. When more credits
-are owed than one, they are paid one per cycle.
+credit. After the codec opens, it pulses ``cmd_rd_credit`` in 64 consecutive cycles. If
+``STATUS.ready`` is first set in cycle o, the first pulse is in cycle o+2, which is 260
+cycles after ``rst_n`` rises in the testbench's ``reset_core`` run. The codec then returns
+one credit for every line that leaves, in the cycle after it leaves at the earliest. A
+demand line leaves at its fabric transfer and a scrub line at its exit edge, cycle 8 of
+the line. When more credits are owed than one, they are paid one per cycle.
 
 Write issue
 -----------
@@ -520,7 +529,9 @@ Write announcement
 The codec announces every stored write on ``cmd_wq``: the slot, the line address, the tag
 and whether it is a corrected write. Demand writes carry the fabric tag. A corrected write
 carries the tag of the read that found the error. Announcements follow the order in which
-the slots were written, oldest first. Once ``cmd_wq_valid`` is high, it stays high with
+the slots were written, oldest first, demand and corrected alike. A write-back stored in
+cycle 9 of its line is therefore announced ahead of a demand write accepted in cycle 8 of
+that line, which is stored in cycle 10. Once ``cmd_wq_valid`` is high, it stays high with
 the same content until the transfer, except for a reset. The scheduler may take it in the
 same cycle, since ``cmd_wq_ready`` enables the register directly.
 
@@ -535,9 +546,10 @@ cleared, or in a reset. A withdrawn address is offered again, since the address 
 only on a transfer. Addresses run from ``SCRUB_START`` to ``SCRUB_END``, both included, and
 then wrap. While ``scrub_en`` is clear the address is held at ``SCRUB_START``, so the walk
 starts there whenever ``scrub_en`` is set, and the settings should be changed only then.
-The first request follows ``SCRUB_INTERVAL`` cycles after ``scrub_en`` is set, and each
-later one ``SCRUB_INTERVAL`` cycles after the previous transfer, at once for values 0 and
-1.
+After a transfer in cycle h, ``cmd_scrub_valid`` is high again in cycle
+h + ``SCRUB_INTERVAL``, or in cycle h+1 for values 0 and 1. If ``scrub_en`` is first set
+in ``clk`` cycle a, the first request is in cycle a + ``SCRUB_INTERVAL`` - 1, or a+1 for
+values 0 to 2.
 
 APB
 ---
@@ -560,10 +572,12 @@ The codec's ordering depends on the scheduler, which must do all of the followin
   credit.
 * Return DFI read data in ``cmd_rd`` order, at least 8 cycles after each ``cmd_rd``.
 * Keep writes to one line in the order in which they were announced.
-* Never read a line ahead of an announced write to it.
-* React to an announcement within two cycles. A read of the line issued three or more
-  cycles after the ``cmd_wq`` transfer is ordered after the write. Reads issued earlier
-  are covered by the codec's recent-write set.
+* React to an announcement within two cycles. For a demand write taken on ``cmd_wq`` in
+  cycle h, a ``cmd_rd`` of its line up to cycle h+2 may be issued without regard to it,
+  since the codec's recent-write set covers such reads. From cycle h+3 on, the line is
+  not read until the write has been issued on ``cmd_wr``.
+* Send a ``cmd_wr`` and a ``cmd_rd`` of one line given in the same cycle to DRAM write
+  first, and keep the DRAM commands of one line in the order in which the codec sees them.
 * Write every announced slot on DFI exactly once, with ``cmd_wr_valid`` in a cycle after
   its ``cmd_wq`` transfer, and never merge a corrected write into another write. A slot
   that is never written is never freed.
@@ -592,12 +606,16 @@ resource. In it, t is the cycle in which a demand write is accepted on the fabri
      - Nothing is cancelled. The corrected write was announced first, and the scheduler
        keeps that order, so the demand data are written last.
    * - demand write and a read of the same line in flight
-     - The read is stale when the write is accepted in any cycle up to the read's exit
-       (cycle 8 of its line) and the write's ``cmd_wq`` transfer is no more than two cycles
-       before the read's ``cmd_rd``. A stale line is returned with its status, logged with
-       the stale bit if it is not clean, and never written back.
+     - A demand write accepted in cycle t is in the recent-write set from cycle t+1
+       through cycle h+3, h being its ``cmd_wq`` transfer. The read is stale when the write
+       is accepted in any cycle up to the read's exit (cycle 8 of its line), or when the
+       read's ``cmd_rd`` falls in cycle h+2 or earlier while the write is in the set. A
+       stale line is returned with its status, logged with the stale bit if it is not
+       clean, and never written back.
    * - demand write accepted in cycle 8 of a line that is leaving correction
-     - The line is stale and is not queued.
+     - The line is stale and is not queued. Order would hold without this, because the
+       write-back would be stored and announced a cycle ahead of the demand write, which
+       then overwrites it.
    * - two demand writes to one line
      - Announced in the order accepted.
    * - mark write and a lookup of the same entry
@@ -623,8 +641,8 @@ resource. In it, t is the cycle in which a demand write is accepted on the fabri
        its exit in that cycle may use either value.
    * - corrected and fabric write on a bank
      - They never store in the same cycle, because ``fab_wr_ready`` is low in cycle 7 of
-       every line that can be written back. The DFI read comes first, and each write takes
-       the bank that the read does not use.
+       every line that can be written back (section Fabric write). The DFI read comes
+       first, and each write takes the bank that the read does not use.
    * - write-back with no free corrected slot in the free bank
      - The write-back is dropped, counted in ``WB_DROP_COUNT`` and marked in the line's log
        entry.
@@ -661,9 +679,10 @@ Resets
 ordering logic and every register of the register map. The scheduler, the PHY's DFI side,
 and the fabric's port logic with its outstanding codec requests are reset with ``rst_n``,
 together with the codec. After ``rst_n`` rises, the codec stays closed for the reset
-synchronizer (two or three cycles) and the table walk (257 cycles), and then sets
-``STATUS.ready``. ``fab_wr_ready`` can rise in the next cycle, and credits start two cycles
-after it.
+synchronizer (two ``clk`` edges, three if the release falls close to an edge) and the
+table walk (256 cycles). It opens and sets ``STATUS.ready`` 258 or 259 cycles after
+release, and every port stays closed for at least 257 cycles. ``fab_wr_ready`` can rise in
+the cycle after opening, and the credits follow as in section Read issue and credits.
 
 ``presetn`` resets the APB side of the bridge and the interrupt outputs only. Registers
 keep their values, and traffic goes on.
@@ -706,7 +725,6 @@ keep their values, and traffic goes on.
    * - APB access
      - An access in flight completes once, with its response if the acknowledge had
        crossed and with ``apb_pslverr`` otherwise. Its effect is undone by the reset.
-       Accesses while the codec is closed complete with ``apb_pslverr``.
      - ``apb_pready`` falls at once and the access is abandoned. If the ``clk`` side had
        taken it, it is performed once and its response discarded. It is never replayed.
    * - interrupts
@@ -760,7 +778,7 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
      - ``MARK_THRESHOLD``
      - RW
      - 4
-     - [2:0] count at which a device is marked
+     - [2:0] count at or above which a device is marked
    * - 0x014
      - ``SCRUB_START_LO``
      - RW
@@ -946,11 +964,18 @@ Count entry
    * - [127:108]
      - total of events, saturating at 2^20 - 1
 
-A line gives one event for each distinct unmarked device that it corrected, and an event
-adds one to the device's count and one to the total. Marked-device corrections and
-uncorrectable lines give no event. When a count becomes equal to ``MARK_THRESHOLD``, the
-entry has no valid mark and ``auto_mark_en`` is set, the device is marked. A count that
-reaches 7 adds its device to the first free place in the saturated list, if any.
+Every codeword that locates an unmarked device, a check device included, gives an event
+for that device, demand and scrub lines alike. This holds in a line whose other codeword is
+uncorrectable too. Corrections of the marked device give no event. An event adds one to the device's count and one to the total.
+Events wait in a queue of eight. An event equal to one still waiting is merged with it and
+counted in ``EVENT_MERGE_COUNT``, so a device found in both codewords of a line adds one to
+its count. An event that finds the queue full is counted in ``EVENT_DROP_COUNT``.
+
+When an event leaves a count at or above ``MARK_THRESHOLD``, the entry has no valid mark
+and ``auto_mark_en`` is set, the device is marked. Thresholds 0 and 1 therefore mark at the
+first event, and clearing ``auto_mark_en`` is the way to stop automatic marking. A count
+that goes from 6 to 7 adds its device to the first free place in the saturated list, if it
+is not listed already.
 
 Error log entry
 ---------------
@@ -966,7 +991,7 @@ Error log entry
    * - [41:34]
      - rank and bank index
    * - [47:42]
-     - unmarked device corrected in codeword 0, or else in codeword 1, 63 if none
+     - unmarked device located in codeword 0, or else in codeword 1, 63 if none
    * - [53:48]
      - marked device, 63 if the line had no mark
    * - [55:54]
@@ -982,3 +1007,5 @@ Error log entry
 
 The log holds 128 entries, one for every line whose status is not clean. A real entry
 never has status 0, so an empty read, which returns 0 in both words, is recognised by it.
+In an uncorrectable line, bits [47:42] can name the device of a codeword that alone would
+have been corrected.

@@ -7,13 +7,15 @@ serves one pair of lockstepped 72-bit channels, and the processor carries four o
 encodes every 64-byte line written to the pair, checks and corrects every line read back,
 keeps the marks and error counts of failing devices, scrubs memory in the background and
 writes corrected lines back. It is one flat block, ``dddc``, in ASAP7 at 1.125 GHz, with
-nine single-port SRAM macros and about 50,000 standard cells (estimate).
+nine single-port SRAM macros. About 50,000 standard cells were planned, and the first
+synthesis counted 83,040 cells and 23,247 flops (run ``place-06``). The outline and the
+scan chains are set from that count.
 
 The requirements win wherever this specification differs from them. Ports, registers and
 every rule visible at the block's edge are given in the interface specification, which
 this document cites by section. Chip-level placement, bumps and views are in the
-integration notes. No figure in this document has been measured yet. Sizes are derived
-from the plan and marked as estimates where they rest on one.
+integration notes. A measured figure names the run that gave it. Other sizes are derived
+here and marked as estimates.
 
 
 Code
@@ -105,10 +107,12 @@ corrected with the mark, corrected, clean.
      - corrected, the marked device changed in at least one codeword
    * - 3
      - uncorrectable
-     - as received, in both codewords
+     - all 512 bits as received, in both codewords
 
-The reference model implements these rules bit for bit and gives the expected data and
-status for every test.
+A codeword that alone would have been corrected is returned as received when the other
+codeword of its line is uncorrectable, and the line is never written back. The reference
+model implements these rules bit for bit and gives the expected data and status for every
+test.
 
 
 Units
@@ -169,8 +173,8 @@ types are in ``dddc_pkg``.
 
 The top parameter ``SOLVER_LANES`` sizes the solver. Only 2 is implemented and built. DFI
 has no back-pressure and a marked device puts errors into both codewords of every line,
-so a single lane could not hold one line per cycle. If the release misses the planned
-50,000 cells, the planned size is corrected rather than the lane count.
+so a single lane could not hold one line per cycle. The release, with two lanes, missed
+the planned 50,000 cells, and the outline was corrected rather than the lane count.
 
 
 Read pipeline
@@ -303,15 +307,16 @@ state of the cycle before. It is high only while all of the following hold.
 * Each bank has at least four free demand slots, which covers every write accepted but not
   yet stored and the one that can be accepted next.
 * The recent-write set has at least three free entries (rule 4 below).
-* With write-back enabled, the cycle is not cycle 7 of a line that the solver will correct
-  at an unmarked device below saturation, with no uncorrectable codeword (known in solve3,
-  cycle 6). Such a line may be written back in its cycle 9, where a fabric write accepted
-  in its cycle 7 would be stored. Fabric and corrected writes therefore never store in
-  the same cycle.
+* While ``writeback_en`` is set, the cycle is not cycle 7 of a line that can be written
+  back. Such a line corrects an unmarked device below saturation in at least one codeword
+  and has no uncorrectable codeword, which the solver knows in solve3 (cycle 6). Its
+  write-back may be stored in its cycle 9, where a fabric write accepted in its cycle 7
+  would be stored, so fabric and corrected writes never store in the same cycle.
 
-The last condition costs one cycle of fabric write acceptance for every line that can be
-written back. Lines with errors only at the marked device, uncorrectable lines and lines
-whose corrected device has saturated cost nothing (section Budgets).
+The last condition costs one cycle of fabric acceptance for every such line, including one
+that then turns out stale and is not written back. Lines with errors only at the marked
+device, uncorrectable lines and lines whose corrected device has saturated cost nothing
+(section Budgets).
 
 Corrected write
 ---------------
@@ -404,17 +409,13 @@ Error counts and events
 -----------------------
 
 Each entry holds a saturating 3-bit count per device and a saturating 20-bit total. At the
-exit edge a line that corrected one or two unmarked devices gives one event per distinct
-device. An event adds one to the device's count and one to the total. Events wait in a
-queue that merges an event equal to one already waiting. A merge, or an event that finds
-the queue full, is lost and counted (``EVENT_MERGE_COUNT``, ``EVENT_DROP_COUNT``). The
-read-modify-write serves about half an event per cycle. A soft error read several times
-before it is written back is counted each time.
-
-When a count becomes equal to ``MARK_THRESHOLD``, the entry has no valid mark and
-``auto_mark_en`` is set, the manager writes the device as the mark. When a count reaches
-7, it is saturated, and the manager adds the device to the entry's saturated-device list
-if the list has room. A threshold of 0 is never reached, so it disables automatic marking.
+exit edge every codeword that located an unmarked device gives an event of its rank and
+bank and device. Events wait in a queue of eight, which absorbs an event equal to one
+already waiting, so a device seen in both codewords of a line counts once. The
+read-modify-write engine serves one event every two cycles and follows it with a mark
+update when the event marks or saturates the device. A soft error read several times
+before it is written back is counted each time. Counting, marking and the saturated-device
+list are specified as seen over APB in the interface specification, section Count entry.
 
 Error log
 ---------
@@ -453,14 +454,15 @@ section Scheduler assumptions.
    at edge t+2, from its registered address. At the exit (cycle 8) a line is stale if its
    stale bit is set, if its address equals the registered address of a demand write
    accepted in cycle 7, or if it equals the port address of a demand write accepted in
-   cycle 8. The last compare closes the gap between the stale bits and the queue's own
-   compare, which starts in cycle 9. A stale line is returned and logged but never
-   queued.
-#. A demand write stays in a recent-write set of 16 entries from its acceptance until the
-   fourth edge after its ``cmd_wq`` handshake. A read whose registered address hits the
-   set starts stale, which covers reads issued up to two cycles after the handshake,
-   within the scheduler's reaction time. ``fab_wr_ready`` stays low unless the set has
-   room for every write that can still be accepted.
+   cycle 8. A stale line is returned and logged but never queued. Order does not depend
+   on the last compare. Without it the write-back is stored in cycle 9, a cycle ahead of
+   the demand write, and is announced and written first. The compare saves a write-back
+   that the demand write would overwrite at once.
+#. A demand write accepted in cycle t is in a recent-write set of 16 entries from cycle
+   t+1 through cycle h+3, where h is the cycle of its ``cmd_wq`` handshake, and leaves it
+   at edge h+4. A read whose registered address hits the set starts stale. This covers
+   reads issued up to cycle h+2, within the scheduler's reaction time. ``fab_wr_ready``
+   stays low unless the set has room for every write that can still be accepted.
 
 A line is queued for write-back only when ``writeback_en`` is set, no codeword is
 uncorrectable, the line is not stale, and one of its codewords corrected an unmarked
@@ -472,12 +474,67 @@ lookup, because the single-port count table cannot be read at the exit at line r
 Protocol models
 ---------------
 
-The ordering rules are model-checked by two small Murphi models under ``make model``, at
-the smallest size at which requests collide. One models the messages between fabric,
-codec and scheduler, and treats an unexpected message as an error. The other models the
-read and write pipelines cycle by cycle with the tracker, queue, recent-write set and port
-registers, and only the stalls and bypasses stated here. Both check data, order and
-deadlock. Neither has been run yet.
+The ordering rules were model-checked in Murphi before the hazard RTL was written, and
+``make model`` runs both models. Each has one line, two tracker entries, two demand slots,
+two corrected slots and two recent-write entries, the smallest size at which requests
+collide. The message model has fabric, codec, scheduler and DRAM as agents that exchange
+ordered messages, and a message that its receiver does not expect is an error. The
+pipeline model steps the tracker, the hazard queue, the recent-write set and the
+``cmd_wq`` port one cycle per rule, with the registers on both sides of the port and only
+the stalls and bypasses stated here. Both check that no write replaces newer data in
+memory, that no announced slot is freed or reused, and that every state can drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Model
+     - States
+     - Time, 2 threads
+     - Result
+   * - messages
+     - 2,541,464
+     - 135 s
+     - no error
+   * - pipeline
+     - 572,924
+     - 116 s
+     - no error
+
+Each fix was then switched off alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fix switched off
+     - Result
+   * - cancel wins over a load of ``cmd_wq`` at the same edge (rule 2)
+     - pipeline model: ``cmd_wq`` announces a slot that the cancel has freed
+   * - ``fab_wr_ready`` low while the recent-write set lacks room (rule 4), with one entry
+     - both models: a write-back lands after a newer demand write
+   * - recent-write entry released at edge h+3 instead of h+4 (rule 4)
+     - pipeline model: the same order failure
+   * - port address compare at the exit (rule 3)
+     - pipeline model: no error in 600,712 states
+
+The models fixed these rules, which the interface specification states at the ports.
+
+* Announcements follow the order in which slots are written, demand and corrected alike.
+* A cancel wins over a load of the same entry into ``cmd_wq`` at the same edge.
+* A demand write is in the recent-write set from cycle t+1 through cycle h+3.
+* The scheduler may read the line in cycles h+1 and h+2 without regard to the write, and
+  from h+3 on it does not read it until the write is on ``cmd_wr``.
+* A ``cmd_wr`` and a ``cmd_rd`` of one line in the same cycle go to DRAM write first.
+
+Both models have one line, so a compare that must miss another line is not checked.
+Marks, saturated devices, ``writeback_en``, reset, scan and the register file are left
+out. The message model has no timing, so same-cycle collisions are checked only in the
+pipeline model. The pipeline model treats every line as correctable, has a fixed read
+latency of eight cycles, leaves out the read return and its stall, and has one pool of
+slots without banks. It frees a cancelled slot at once, where the write buffer frees it
+later, when the announcement order skips it. Its scheduler sends at most one ``cmd_rd``
+and one ``cmd_wr`` per cycle and issues writes in announcement order.
 
 
 Patrol scrub
@@ -554,9 +611,9 @@ soon as the reset asserts.
 30 ns is three ``pclk`` periods and about 34 ``clk`` periods. It gives the synchronous
 reset of the ``clk`` domain many edges and lets the bridge see the closed ``clk`` domain
 through its synchronizer, so that a pending APB access completes once and is never
-replayed. After ``rst_n`` rises, the reset synchronizer takes two or three ``clk`` edges and
-the table walk 257 more, so the ``clk`` domain opens about 260 cycles after release. The
-scheduler, the PHY's DFI side and the fabric port logic are reset with ``rst_n``. What each
+replayed. After ``rst_n`` rises, the reset synchronizer takes two ``clk`` edges (three if
+the release falls close to an edge) and the table walk 256 cycles, so the ``clk`` domain
+opens 258 or 259 cycles after release. The scheduler, the PHY's DFI side and the fabric port logic are reset with ``rst_n``. What each
 reset does at the ports is given in the interface specification, section Resets.
 
 
@@ -564,11 +621,13 @@ Scan and clock gating
 =====================
 
 The design has full scan with ``SDFHx1`` flops, which have QN only, so chains invert. There
-are 32 chains: 31 for the ``clk`` flops and one of their own for the ``pclk`` flops. Chains
-hold at most 650 flops and are stitched by location after the first global placement. The
-31 ``clk`` chains hold up to 20,150 flops against about 20,000 expected (estimate). In
-``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks come from the tester at
-100 MHz, so a full load takes 650 cycles (6.5 us).
+are 32 chains of at most 750 flops. The ``clk`` flops are stitched by location after the
+first global placement into 31 chains of equal length, and the ``pclk`` flops have a chain
+of their own. The limit was 650 in the plan, for about 20,000 flops. The first synthesis
+counted 23,247 (run ``place-06``), which needs ``clk`` chains of 747. The 31 chains hold
+at most 23,250 ``clk`` flops, so about 100 more would need a new limit. In ``shift`` mode
+``scan_en`` and ``test_mode`` are high and both clocks come from the tester at 100 MHz, so
+a full load takes 750 cycles (7.5 us).
 
 Clock gates are ``ICGx1`` cells behind ``dddc_clock_gate``, with ``scan_en`` as the test
 enable. They gate the hold stages, tracker entries, buffer registers and the register
@@ -582,9 +641,10 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle of width to height 4 to 5. With macro area M, cell area C,
-target utilization U and the keep-out of side W/6, the usable area is
-W x 1.25 W - (W/6)^2 = 1.2222 W^2, so W = sqrt((M + C) / (1.2222 U)).
+The outline is a rectangle of width to height 4 to 5, set from the first synthesis. The
+placed area A holds the standard cells, taps and macros. With target utilization U and the
+keep-out of side W/6, the usable area is W x 1.25 W - (W/6)^2 = 1.2222 W^2, so
+W = sqrt(A / (1.2222 U)).
 
 .. list-table::
    :header-rows: 1
@@ -592,36 +652,44 @@ W x 1.25 W - (W/6)^2 = 1.2222 W^2, so W = sqrt((M + C) / (1.2222 U)).
 
    * - Quantity
      - Derivation
-   * - macro area M
+   * - macro area
      - 6 x 33.25 x 46.8 + 8.36 x 42.0 + 16.72 x 84.0 + 16.72 x 21.6
        = 9,336.6 + 351.1 + 1,404.5 + 361.2 = 11,453 um2
-   * - routed cell area C (estimate)
-     - 10,500 um2, with about 20,000 scan flops and the hold buffers at the SRAM inputs
+   * - placed area at placement
+     - about 27,600 um2 with the macros, 27,556 to 27,634 um2 in runs ``place-04`` to
+       ``place-06``
+   * - growth to the routed block (estimate)
+     - about 5% for the clock tree, hold buffers and repair, so A = 29,000 um2
    * - width W at U = 50%
-     - sqrt(21,953 / 0.611) = 189.5 um, taken as 190 um
+     - sqrt(29,000 / 0.611) = 217.8 um, taken as 220 um
    * - die
-     - 190 x 237.5 um = 45,125 um2
+     - 220 x 275 um = 60,500 um2
+   * - core
+     - the die less a 1.08 um margin, 217.84 x 272.84 um = 59,436 um2
    * - keep-out
-     - 190 / 6 = 31.67 um square at the south-west corner, 1,003 um2
+     - 220 / 6 = 36.67 um square at the south-west corner of the die, 1,266 um2 of it in
+       the core
    * - core less keep-out
-     - 45,125 - 1,003 = 44,122 um2
-   * - utilization (estimate)
-     - 21,953 / 44,122 = 49.8%
-   * - cell area at 50%
-     - 0.50 x 44,122 - 11,453 = 10,608 um2
+     - 59,436 - 1,266 = 58,170 um2
+   * - utilization at placement (estimate)
+     - 27,600 / 58,170 = 47.4%
+   * - utilization routed (estimate)
+     - 29,000 / 58,170 = 49.9%
+   * - placed area at 50%
+     - 0.50 x 58,170 = 29,085 um2, 5.4% above the placed area
 
 Utilization is the area of standard cells, taps and macros over the core less the
-keep-out, and the project's own check measures it that way. The core is taken as the die.
-The row grid (0.27 um rows, 0.054 um sites) trims it by less than 0.3 um in each
-direction. The outline is set again from the first full pass and frozen at RTL freeze.
+keep-out, and the project's floorplan check measures it that way over whole rows. The
+base outline leaves little room for growth after placement, and the routed figure decides
+whether it holds. The outline is frozen at RTL freeze.
 
 The keep-out holds the PHY's process, voltage and temperature monitor. It has a placement
-blockage, a routing blockage on M1 to M4 and no pins.
+blockage, a routing blockage on M1 to M4 and no pins, and no row reaches into it.
 
 Second outline
 --------------
 
-The north edge moves down by 5% of the height, 0.05 x 237.5 = 11.875 um, to 225.625 um.
+The north edge moves down by 5% of the height, 0.05 x 275 = 13.75 um, to 261.25 um.
 
 .. list-table::
    :header-rows: 1
@@ -630,18 +698,20 @@ The north edge moves down by 5% of the height, 0.05 x 237.5 = 11.875 um, to 225.
    * - Quantity
      - Derivation
    * - die
-     - 190 x 225.625 um = 42,869 um2
+     - 220 x 261.25 um = 57,475 um2
    * - core less keep-out
-     - 42,869 - 1,003 = 41,866 um2
-   * - utilization (estimate)
-     - 21,953 / 41,866 = 52.4%, against at most 56%
-   * - cell area at 56%
-     - 0.56 x 41,866 - 11,453 = 11,992 um2, 14% above the estimate
+     - 217.84 x 259.09 - 1,266 = 55,174 um2
+   * - utilization at placement (estimate)
+     - 27,600 / 55,174 = 50.0%
+   * - utilization routed (estimate)
+     - 29,000 / 55,174 = 52.6%, against at most 56%
+   * - placed area at 56%
+     - 0.56 x 55,174 = 30,897 um2, 12% above the placed area
 
 The netlist after scan stitching is frozen and reused, so chains keep their order.
 Placement, clock tree and routing are redone. West, east and south pins keep their
 positions and layers. North pins and north macros are placed from the north edge and move
-down with it, keeping their order. No west or east pin lies above y = 224 um in either
+down with it, keeping their order. No west or east pin lies above y = 259.0 um in either
 outline, so the stretch of those edges inside the strip carries none. The revision is
 checked by equivalence to the base netlist and by a comparison of pin positions.
 
@@ -649,46 +719,50 @@ Macros
 ------
 
 Every fakeram macro has its signal pins on M4 along its west side. R0 therefore faces its
-pins west and MY faces them east. The scripts find macros by query and place them from the
-values below. Positions are in um, and the y values of north macros are for the base
-outline and move down 11.875 um in the second.
+pins west and MY faces them east. The floorplan script finds each macro by its master and
+its unit's instance name, and places it from the values below. Origins are snapped to the
+0.048 um M4 track grid. Positions are in um for the base outline. North macros are placed
+from the north edge and sit 13.776 um lower in the second outline (13.75 um and the grid
+snap). The read return column is placed from the south and does not move.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 32 32
+   :widths: 22 10 34 34
 
    * - Macro group
      - Orient
      - Place
      - Note
-   * - write buffer, left column
+   * - write buffer, west column
      - MY
-     - x 24.0 to 57.25, y 141.9 to 235.5
-     - two macros stacked, top edge 2 um below the north edge
-   * - write buffer, right column
+     - x 27.5 to 60.75, y 178.416 to 225.216 and 226.224 to 273.024
+     - two macros stacked 1 um apart, top edge 2 um below the north edge, west edge at
+       W/8
+   * - write buffer, east column
      - R0
-     - x 81.25 to 114.5, y 141.9 to 235.5
+     - x 84.75 to 118.0, same rows
      - the 24 um channel between the columns holds the bank registers and hold buffers
    * - error counts
      - MY
-     - x 118.0 to 134.72, y 151.5 to 235.5
+     - x 121.5 to 138.22, y 189.024 to 273.024
      - pins face a 12 um channel with the manager's registers
    * - error log
      - R0
-     - x 146.72 to 163.44, y 213.9 to 235.5
+     - x 150.22 to 166.94, y 251.424 to 273.024
      - pins face the same channel
    * - mark table
      - R0
-     - x 146.72 to 155.08, y 171.9 to 213.9
-     - below the error log
+     - x 150.22 to 158.58, y 207.408 to 249.408
+     - 2 um below the error log
    * - read return
      - MY
-     - x 132.75 to 166.0, y 2.0 to 48.8 and 48.8 to 95.6
-     - placed from the south, same place in both outlines, pins face the east strip
+     - x 162.75 to 196.0, y 2.016 to 48.816 and 49.824 to 96.624
+     - pins face the 24 um east strip, same place in both outlines
 
-The write buffer's channel is 24 x 93.6 = 2,246 um2, and its registers, muxes and hold
-buffers need about 814 um2, 36% of it (estimate). The east strip, x 166 to 190, holds the
-``out`` register and the output stage beside the read return pins.
+Rows are cut around every macro with a 2 um halo and start east of the keep-out. Tap cells
+are placed every 25 um. The write buffer's channel is 24 x 94.6 = 2,271 um2, and its
+registers, muxes and hold buffers were estimated at about 814 um2, 36% of it, before the
+RTL was written.
 
 Regions
 -------
@@ -699,15 +773,22 @@ Regions
 
    * - Region
      - Content
-   * - west column, x 0 to 24
+   * - keep-out, x 0 to 36.67, y 0 to 36.67
+     - no cells, rows or pins, and no routing on M1 to M4
+   * - west column, x 0 to 27.5
      - DFI input register, first syndrome stage, encoder output register, above the
        keep-out
-   * - read band, y 34 to the write buffer
-     - syndromes, solver lanes and hold stages, running west to east, about 108 um high in
-       the base outline and 96 um in the second
+   * - read band, y 39 to the write buffer
+     - syndromes, solver lanes and hold stages, running west to east, about 139 um high in
+       the base outline and 126 um in the second
    * - north-east, below the command pins
      - read tracker, hazard queue (beside ``fab_wr_addr``), scrub and the ``cmd_wq`` register
-   * - east strip, x 166 to 190
+   * - write buffer channel, x 60.75 to 84.75
+     - bank registers, the register beside the buffer and the hold buffers of the macro
+       inputs
+   * - table channel, x 138.22 to 150.22
+     - the manager's registers beside the error counts, error log and mark table
+   * - east strip, x 196 to 220
      - read output stage and fabric write port register
 
 The read path runs west to east through the read band, over the read return column on M6
@@ -717,20 +798,57 @@ and on to the encoder at the west edge.
 Pins
 ----
 
-The block has 2,570 signal pins. The west edge holds the 1,154 DFI pins in 190 um, one
-every 0.165 um on average or every 0.33 um on each of its two layers, which is about seven
-M4 and five M6 tracks. The east edge holds 1,114 fabric pins in 222 um, and the north edge
-149 command pins in 22 um, the densest of the others at 0.148 um on average. The 153
-south pins stay clear of the keep-out and of the read return column. Spans, layers and
-order are given in the integration notes, section Pins.
+The block has 2,570 signal pins, placed by the pin script in the order given in the
+integration notes, section Pins. The west edge holds the 1,154 DFI pins in 220 um, one
+every 0.191 um on average or every 0.381 um on each of its two layers. The east edge holds
+558 read return pins and 556 write pins in 128 um each, one every 0.23 um. The north edge
+holds 149 command pins in 47.8 um, one every 0.32 um, and the south edge 153 pins in
+121 um. West and east pins start 2.33 um above the keep-out, and south pins stop 2.75 um
+short of the read return column.
 
 
 Power grid
 ==========
 
 The grid has followpin rails on M1 and M2, straps on M5 and M6, and a mesh on M7, M8 and
-M9. The M8 and M9 mesh is denser over the two SRAM clusters. Macro grids join the SRAMs'
-M4 supply pins from M5. M8 and M9 carry supply only.
+M9. Macro grids of M5 straps at 2.7 um pitch join each SRAM's M4 supply pins, with a 1 um
+halo that stays inside the rows' 2 um cut, so that the rails beside a macro keep their
+straps. M8 and M9 carry supply only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Note
+   * - M1, M2
+     - 0.018
+     - row
+     - followpin rails
+   * - M5
+     - 0.12
+     - 5.4
+     - core straps
+   * - M6
+     - 0.288
+     - 5.4
+     - core straps
+   * - M7
+     - 0.544
+     - 10.8
+     - mesh
+   * - M8
+     - 1.6
+     - 21.6
+     - mesh, with four more straps over the write buffer rows and four over the read
+       return column
+   * - M9
+     - 1.6
+     - 21.6
+     - mesh, with five more straps over the write buffer columns and one over the read
+       return column, fed by the bumps
 
 .. list-table::
    :header-rows: 1
@@ -745,18 +863,19 @@ M4 supply pins from M5. M8 and M9 carry supply only.
    * - read return cluster
      - 10 mW over 2 x 1,556 um2 = 3.2 W/mm2
    * - cell power
-     - from the activity of the sustained workload run (none yet)
+     - from the activity of the sustained workload run
    * - feed
-     - bumps 50 um apart for each rail, each modelled as feed points over its 16 um pad on
-       M9
+     - 30 ``VDD`` and 20 ``VSS`` bumps, each rail on a 50 um grid and the two rails offset
+       by 25 um in x and y, each a 16 um pad over the M9 straps
    * - limit
      - static drop within 3% of the supply on each rail
 
 With point feeds 50 um apart, the SRAM clusters would see about 5.6% of static drop
-(estimate), which is why the pads are modelled over their area and the upper mesh is
-denser there. The assumed bump map is given in the integration notes, section Power. The
-3% covers the block's grid from the bump pads down, and the chip's drop above the bumps
-adds to it.
+(estimate), which is why each pad feeds every M9 strap of its rail under it, at the pad's
+centre and 7 um north and south of it, and the upper mesh is denser over the clusters. The
+bump map is given in the integration notes, section Power. The 3% covers the block's grid
+from the bump pads down, and the chip's drop above the bumps adds to it. No IR run has been
+made yet.
 
 
 Budgets
@@ -764,50 +883,60 @@ Budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 44 20
+   :widths: 26 38 36
 
    * - Item
      - Plan
      - Measured
    * - cells
-     - about 50,000 placed, without fill, taps and decaps (estimate)
-     - none yet
+     - about 50,000 placed, without fill, taps and decaps (estimate before the RTL)
+     - 83,040 cells and 23,247 flops at synthesis (``place-06``)
    * - SLVT share
      - at most 35% of cells, LVT for the rest
-     - none yet
+     - 15.9% at placement (``place-02``)
    * - clean latency
      - 4 cycles, bound 4
-     - none yet
+     - 4, worst uncontended line in every testbench run that measures it
    * - corrected latency
      - 10 cycles, bound 11
-     - none yet
+     - 10, the same way
    * - throughput
      - one line per cycle each way
-     - none yet
+     - 1,000 read and 999 written lines per 1,000 cycles, testbench run ``workload``
    * - setup
      - 889 ps less 27 ps uncertainty and 5% OCV, at SS 0.63 V 100 C
-     - none yet
+     - met at placement with ideal clocks, worst slack +14.0 ps (``place-06``)
    * - hold
      - 8 ps uncertainty, at FF
-     - none yet
+     - not measured, no clock tree in a recorded run
    * - port delays
      - DFI 320 ps, fabric and command 400 ps, APB 4 ns
-     - none yet
+     - in the constraints, met at placement (``place-06``)
    * - utilization
-     - 49.8% base, 52.4% second outline (estimates)
-     - none yet
+     - at most 50% base and 56% second outline, 47.4% and 50.0% at placement
+       (estimates)
+     - 63.9% in the former 190 x 237.5 um outline (``place-04``)
    * - static IR drop
      - 3% per rail
-     - none yet
+     - not run
    * - routing
      - signal on M1 to M7, supply only on M8 and M9
-     - none yet
+     - signal set to M2 to M7 and clocks to M4 to M7, floorplan check of every placement
+       run
+
+The workload run measures three rates over a steady window of 2,000 cycles.
+``read_lines_per_kcycle`` counts lines delivered on the fabric read port,
+``write_lines_per_kcycle`` counts lines written on DFI, demand and corrected, and
+``fabric_write_lines_per_kcycle`` counts writes accepted on the fabric port. Its traffic
+mixes clean lines, single-device errors, uncorrectable lines and marked devices in both
+directions at full rate.
 
 A fabric write is refused for one cycle for every line that can be written back (section
 Write paths). In that cycle the corrected line takes the bank instead, so the codec still
-stores and writes one line per cycle on DFI. Lines with errors only at the marked device,
-clean lines and uncorrectable lines cost no fabric cycle. The write throughput is therefore
-counted as lines written on DFI (demand and corrected), and the fabric's acceptance rate is
-reported beside it. A hard-failed device that is not yet marked can make every line a
-write-back candidate, and fabric writes then wait until the device is marked or its count
-saturates.
+stores and writes one line per cycle on DFI. Clean lines, lines with errors only at the
+marked device and uncorrectable lines cost no fabric cycle. The write throughput is
+therefore counted on DFI, and the fabric's acceptance rate is reported beside it (745 lines
+per 1,000 cycles in the workload run, the rest of the DFI writes being write-backs). A
+line that holds ``fab_wr_ready`` low and then turns out stale leaves a DFI cycle unused,
+which can account for the one line short of 1,000. A hard-failed device that is not yet marked can make every line a write-back candidate, and
+fabric writes then wait until the device is marked or its count saturates.

@@ -276,7 +276,8 @@ The Result column records whether each case held in the design as built.
        can be written back after it.
      - serious
      - ``fab_wr_ready`` stays low unless the set has room for every write that can still
-       be accepted, three free entries.
+       be accepted (two free entries, counting the writes accepted up to two cycles
+       before).
      - fixed
      - both models, fail without the fix with one entry. A bench test of a write burst
        with ``cmd_wq_ready`` low is planned

@@ -484,7 +484,8 @@ in each of these cases:
 
 * while the codec is closed,
 * while a bank has fewer than four free demand slots,
-* while the recent-write set has fewer than three of its 16 entries free,
+* in cycle c, when the writes accepted up to cycle c-2 that are still in the recent-write
+  set fill more than 14 of its 16 entries (the writes of cycles c-1 and c then still fit),
 * while ``CTRL.writeback_en`` is set, in cycle 7 of every line that can be written back
   (cycle 0 being its DFI cycle). Such a line has no uncorrectable codeword and corrects,
   in at least one codeword, an unmarked device that is not in the saturated-device list

@@ -306,7 +306,9 @@ state of the cycle before. It is high only while all of the following hold.
 * The codec is open (out of reset and table clear).
 * Each bank has at least four free demand slots, which covers every write accepted but not
   yet stored and the one that can be accepted next.
-* The recent-write set has at least three free entries (rule 4 below).
+* The recent-write set, counting the writes accepted up to two cycles before, has at least
+  two free entries (rule 4 below). The writes of the cycle before and of this cycle then
+  still fit in its 16 entries.
 * While ``writeback_en`` is set, the cycle is not cycle 7 of a line that can be written
   back. Such a line corrects an unmarked device below saturation in at least one codeword
   and has no uncorrectable codeword, which the solver knows in solve3 (cycle 6). Its

@@ -520,7 +520,8 @@ module dddc_marks
     buffer_data[1] <= buffer_data_next[1];
   end
 
-  // lookup bypass, a write pushed in the lookup cycle counts
+  // Lookup bypass. A write that waits in the engine for a buffer entry is newer than both entries,
+  // so lookups take it too, or a read issued after MARK_CMD has finished could miss it.
   always_comb begin
     bypass_hit = 1'b0;
     bypass_data = buffer_data[0];
@@ -532,7 +533,7 @@ module dddc_marks
       bypass_hit = 1'b1;
       bypass_data = buffer_data[1];
     end
-    if (push_request && push_ready && engine_index == read_index) begin
+    if (push_request && engine_index == read_index) begin
       bypass_hit = 1'b1;
       bypass_data = engine_mark_value;
     end

@@ -33,8 +33,8 @@ run_bench clock_gate clock_gate_tb
 build_bench tables tables_tb "$sources rtl/dddc_apb_bridge.sv rtl/dddc_registers.sv rtl/dddc_marks.sv tests/unit/tables/tables_tb.sv"
 run_bench tables tables_tb
 
-# the same bench must fail on marks without the bypass of a write pushed in the lookup cycle
-sed 's/if (push_request && push_ready && engine_index == read_index) begin/if (1'"'"'b0) begin/' \
+# the same bench must fail on marks without the bypass of the write the engine holds
+sed 's/if (push_request && engine_index == read_index) begin/if (1'"'"'b0) begin/' \
   rtl/dddc_marks.sv > "$build/dddc_marks_broken.sv"
 if cmp -s rtl/dddc_marks.sv "$build/dddc_marks_broken.sv"; then
   echo "bypass fault not inserted"

@@ -456,7 +456,7 @@ module tables_tb;
     end
   endtask
 
-  // lookup checker against a model of every mark write that entered the buffer
+  // lookup checker against a model of every mark write from the cycle the engine holds it
   logic [31:0] mark_model [256];
   logic model_enable = 1'b0;
   logic lookup_pending = 1'b0;
@@ -475,7 +475,7 @@ module tables_tb;
         check(lookup_mark == lookup_expected,
               $sformatf("lookup of %02h returned %08h, expected %08h", lookup_pending_index, lookup_mark, lookup_expected));
       end
-      if (u_marks.push_request && u_marks.push_ready) begin
+      if (u_marks.push_request) begin
         mark_model[u_marks.engine_index] = u_marks.engine_mark_value;
         if (lookup_valid && lookup_rank_bank == u_marks.engine_index) begin
           same_cycle_hits++;

@@ -12,6 +12,10 @@ module dddc_tb;
   localparam int APB_TABLE_TIMEOUT = 400;
   localparam int APB_MAX_CYCLES = 8;
   localparam int MAX_ERRORS = 20;
+  localparam int RECENT_WRITES = 16;
+  localparam int RECENT_MARGIN = 2;
+  localparam int DEMAND_SLOTS = 48;
+  localparam int READY_LOG = 4096;
   localparam logic [33:0] POOL_BASE = 34'h1_2340_0000;
   localparam logic [33:0] FRESH_BASE = 34'h2_0000_0000;
 
@@ -76,6 +80,7 @@ module dddc_tb;
     int wb_cycle;
     logic mark_valid;
     logic [5:0] mark_device;
+    logic [35:0] saturated;
     logic [575:0] raw;
     decode_t result;
   } read_t;
@@ -85,6 +90,7 @@ module dddc_tb;
     logic scrub;
     logic ahead;
     int not_before;
+    int delay;
     logic [575:0] error;
   } read_request_t;
 
@@ -99,7 +105,18 @@ module dddc_tb;
     int due;
     logic [6:0] slot;
     logic [575:0] line;
+    logic [33:0] addr;
+    logic [575:0] old_raw;
+    logic [511:0] old_data;
+    int owner;
   } dfi_write_t;
+
+  typedef struct packed {
+    int cycle;
+    logic [6:0] slot;
+    logic [33:0] addr;
+    logic corrected;
+  } announcement_t;
 
   // ports
   logic clk;
@@ -262,6 +279,9 @@ module dddc_tb;
   int write_accept [WRITE_RING];
   int write_handshake [WRITE_RING];
   int write_epoch [WRITE_RING];
+  int write_slot [WRITE_RING];
+  int write_free [WRITE_RING];
+  bit write_done [WRITE_RING];
   int write_count;
   int unannounced[$];
 
@@ -273,6 +293,11 @@ module dddc_tb;
   int slot_owner [128];
   int write_fifo[$];
   bit hold_writes;
+  logic [1:0] hold_banks;
+  bit log_announcements;
+  announcement_t announcements[$];
+  int ready_log_start;
+  bit ready_log [READY_LOG];
   dfi_write_t dfi_expect[$];
   bit wq_pending;
   logic [6:0] wq_slot;
@@ -308,6 +333,7 @@ module dddc_tb;
   bit mark_valid [256];
   logic [5:0] mark_device [256];
   int device_events [256][36];
+  logic [35:0] saturated_list [256];
 
   // statistics since the last clear_statistics
   int stat_reads;
@@ -466,6 +492,12 @@ module dddc_tb;
       slot_owner[i] = -1;
     end
     write_fifo.delete();
+
+    // writes still in the four-cycle path never reach DRAM
+    for (int k = dfi_expect.size() - 1; k >= 0; k--) begin
+      memory_raw[dfi_expect[k].addr] = dfi_expect[k].old_raw;
+      memory_data[dfi_expect[k].addr] = dfi_expect[k].old_data;
+    end
     dfi_expect.delete();
     pending_writes.delete();
     wq_pending = 0;
@@ -481,6 +513,7 @@ module dddc_tb;
     for (int i = 0; i < 256; i++) begin
       mark_valid[i] = 0;
       mark_device[i] = '0;
+      saturated_list[i] = '0;
       for (int d = 0; d < 36; d++) device_events[i][d] = 0;
     end
   endfunction
@@ -523,6 +556,10 @@ module dddc_tb;
     workload_mix = 0;
     write_count = 0;
     hold_writes = 0;
+    hold_banks = 2'b00;
+    log_announcements = 0;
+    announcements.delete();
+    ready_log_start = -1;
     rd_ready_mode = READY_ALWAYS;
     rd_ready_percent = 100;
     last_stall = -1000;
@@ -550,6 +587,9 @@ module dddc_tb;
       write_accept[i] = 0;
       write_handshake[i] = -1;
       write_epoch[i] = -1;
+      write_slot[i] = -1;
+      write_free[i] = -1;
+      write_done[i] = 0;
     end
     for (int i = 0; i < READ_RING; i++) reads[i] = '0;
     reset_scheduler();
@@ -583,6 +623,16 @@ module dddc_tb;
     return 0;
   endfunction
 
+  // A device listed in the saturated list looked up at read issue never causes a write-back. One that
+  // is not listed but has seven counted events may have been added by the manager since the lookup.
+  function automatic bit device_unsaturated(input int i, input logic [5:0] device);
+    return !reads[i].saturated[device] && device_events[reads[i].rank_bank][device] < 7;
+  endfunction
+
+  function automatic bit device_listed(input int i, input logic [5:0] device);
+    return reads[i].saturated[device];
+  endfunction
+
   // A line that corrects an unmarked device whose count is below saturation, with no uncorrectable
   // codeword, must hold fabric writes off in its cycle 7. The count seen here can only be higher than
   // the one the codec looked up at read issue, so this never asks for more than the rule does.
@@ -590,8 +640,8 @@ module dddc_tb;
     decode_t result;
     result = reads[i].result;
     if (!ctrl[0] || !(result.status == 2'd1 || result.status == 2'd2)) return 0;
-    return (result.touched[0] && device_events[reads[i].rank_bank][result.device0] < 7) ||
-           (result.touched[1] && device_events[reads[i].rank_bank][result.device1] < 7);
+    return (result.touched[0] && device_unsaturated(i, result.device0)) ||
+           (result.touched[1] && device_unsaturated(i, result.device1));
   endfunction
 
   // write-back class at the exit edge
@@ -604,11 +654,13 @@ module dddc_tb;
     result = reads[i].result;
     reads[i].exited = 1;
     possible = ctrl[0] && (result.status == 2'd1 || result.status == 2'd2) && result.touched != 2'b00;
-    unsaturated = (result.touched[0] && device_events[reads[i].rank_bank][result.device0] < 7) ||
-                  (result.touched[1] && device_events[reads[i].rank_bank][result.device1] < 7);
+    unsaturated = (result.touched[0] && device_unsaturated(i, result.device0)) ||
+                  (result.touched[1] && device_unsaturated(i, result.device1));
     if (!possible || stale(id, reads[i].dfi + 8)) reads[i].wb_class = WB_NONE;
-    else if (!unsaturated) reads[i].wb_class = WB_MAYBE;
-    else reads[i].wb_class = WB_SURE;
+    else if (unsaturated) reads[i].wb_class = WB_SURE;
+    else if ((!result.touched[0] || device_listed(i, result.device0)) && (!result.touched[1] || device_listed(i, result.device1)))
+      reads[i].wb_class = WB_NONE;
+    else reads[i].wb_class = WB_MAYBE;
 
     if (reads[i].wb_class == WB_SURE) stat_wb_sure++;
     if (reads[i].wb_class == WB_MAYBE) stat_wb_maybe++;
@@ -639,9 +691,25 @@ module dddc_tb;
 
   // monitors, each for the cycle that ends at this edge
 
+  // A write accepted in cycle t joins the recent-write set at edge t+1, and a write handshaken in
+  // cycle h leaves it at edge h+4. The writes that must be held then may not exceed the set.
+  function automatic void check_recent_room();
+    int held;
+    held = 1;
+    for (int w = write_count - 1; w >= 0 && w >= write_count - 4 * RECENT_WRITES; w--) begin
+      int k;
+      k = w % WRITE_RING;
+      if (write_epoch[k] == epoch && (write_handshake[k] < 0 || write_handshake[k] >= cycle - 2)) held++;
+    end
+    if (held > RECENT_WRITES)
+      fail($sformatf("fabric write accepted with %0d writes to hold in the %0d-entry recent-write set", held, RECENT_WRITES));
+  endfunction
+
   function automatic void monitor_fab_write();
     int w;
     if (fab_wr_ready === 1'bx || fab_wr_ready === 1'bz) fail("fab_wr_ready is unknown");
+    if (ready_log_start >= 0 && cycle >= ready_log_start && cycle - ready_log_start < READY_LOG)
+      ready_log[cycle - ready_log_start] = fab_wr_ready === 1'b1;
     if (fab_wr_ready === 1'b1 && write_blocked[cycle % 64] == cycle)
       fail($sformatf("fab_wr_ready high in cycle 7 of the line on dfi_rddata in cycle %0d, which can be written back",
                      cycle - 7));
@@ -654,6 +722,7 @@ module dddc_tb;
       fail("fabric write handshake with nothing offered");
       return;
     end
+    check_recent_room();
     w = write_count % WRITE_RING;
     write_addr[w] = write_queue[0].addr;
     write_tag[w] = write_queue[0].tag;
@@ -661,6 +730,9 @@ module dddc_tb;
     write_accept[w] = cycle;
     write_handshake[w] = -1;
     write_epoch[w] = epoch;
+    write_slot[w] = -1;
+    write_free[w] = -1;
+    write_done[w] = 0;
     unannounced.push_back(write_count);
     write_count++;
     write_queue.pop_front();
@@ -797,6 +869,7 @@ module dddc_tb;
       slot_addr[slot] = write_addr[w];
       slot_owner[slot] = unannounced[0];
       slot_corrected[slot] = 0;
+      write_slot[w] = slot;
       unannounced.pop_front();
       stat_demand_announced++;
     end else begin
@@ -825,6 +898,14 @@ module dddc_tb;
       stat_wb_announced++;
     end
     slot_busy[slot] = 1;
+    if (log_announcements) begin
+      announcement_t entry;
+      entry.cycle = cycle;
+      entry.slot = 7'(slot);
+      entry.addr = slot_addr[slot];
+      entry.corrected = slot_corrected[slot];
+      announcements.push_back(entry);
+    end
     if (pending_writes.exists(slot_addr[slot])) pending_writes[slot_addr[slot]]++;
     else pending_writes[slot_addr[slot]] = 1;
   endfunction
@@ -884,6 +965,7 @@ module dddc_tb;
       for (int b = 143; b >= 0; b--) if (dfi_wrdata[4 * b +: 4] !== dfi_expect[0].line[4 * b +: 4]) bad = b;
       fail($sformatf("dfi_wrdata of slot %0d differs, first at beat %0d device %0d", dfi_expect[0].slot, bad / 36, bad % 36));
     end
+    if (dfi_expect[0].owner >= 0) write_done[dfi_expect[0].owner % WRITE_RING] = 1;
     dfi_expect.pop_front();
     stat_dfi_writes++;
     if (cycle >= window_start && cycle < window_end) window_writes++;
@@ -1034,12 +1116,13 @@ module dddc_tb;
     reads[i].wb_cycle = -1;
     reads[i].mark_valid = mark_valid[reads[i].rank_bank];
     reads[i].mark_device = mark_device[reads[i].rank_bank];
+    reads[i].saturated = saturated_list[reads[i].rank_bank];
     touch_line(request.addr);
     reads[i].raw = memory_raw[request.addr] ^ request.error;
     reads[i].result = decode_line(reads[i].raw, reads[i].mark_valid, reads[i].mark_device);
     tag_busy[tag] = !request.scrub;
     tag_read[tag] = id;
-    due = cycle + $urandom_range(phy_delay_min, phy_delay_max);
+    due = cycle + (request.delay > 0 ? request.delay : $urandom_range(phy_delay_min, phy_delay_max));
     if (due <= last_due) due = last_due + 1;
     last_due = due;
     phy_queue.push_back(id);
@@ -1080,7 +1163,14 @@ module dddc_tb;
     next_cmd_wr_valid = 0;
     next_cmd_wr_slot = 7'($urandom);
     if (hold_writes || write_fifo.size() == 0) return;
-    slot = write_fifo.pop_front();
+    slot = -1;
+    foreach (write_fifo[k])
+      if (!hold_banks[write_fifo[k] / 64]) begin
+        slot = write_fifo[k];
+        write_fifo.delete(k);
+        break;
+      end
+    if (slot < 0) return;
     next_cmd_wr_valid = 1;
     next_cmd_wr_slot = 7'(slot);
     if (slot_corrected[slot] && slot_data[slot] != line_value(slot_addr[slot]))
@@ -1088,7 +1178,13 @@ module dddc_tb;
     expect_write.due = cycle + 4;
     expect_write.slot = 7'(slot);
     expect_write.line = encode_line(slot_data[slot]);
+    expect_write.addr = slot_addr[slot];
+    touch_line(slot_addr[slot]);
+    expect_write.old_raw = memory_raw[slot_addr[slot]];
+    expect_write.old_data = memory_data[slot_addr[slot]];
+    expect_write.owner = slot_corrected[slot] ? -1 : slot_owner[slot];
     dfi_expect.push_back(expect_write);
+    if (!slot_corrected[slot] && slot_owner[slot] >= 0) write_free[slot_owner[slot] % WRITE_RING] = cycle + 2;
     memory_raw[slot_addr[slot]] = expect_write.line;
     memory_data[slot_addr[slot]] = slot_data[slot];
     pending_writes[slot_addr[slot]]--;
@@ -1308,12 +1404,13 @@ module dddc_tb;
   endfunction
 
   function automatic void read_line(input logic [33:0] addr, input logic [575:0] error = '0, input int not_before = 0,
-                                    input bit ahead = 0);
+                                    input bit ahead = 0, input int delay = 0);
     read_request_t request;
     request.addr = addr;
     request.scrub = 0;
     request.ahead = ahead;
     request.not_before = not_before;
+    request.delay = delay;
     request.error = error;
     read_queue.push_back(request);
   endfunction
@@ -1467,6 +1564,9 @@ module dddc_tb;
     wait_not_busy(REG_MARK_CMD);
     mark_valid[rank_bank] = valid;
     mark_device[rank_bank] = 6'(device);
+    saturated_list[rank_bank] = '0;
+    for (int k = 0; k < 3; k++)
+      if (upper[13 + 7 * k] && upper[7 + 7 * k +: 6] < 36) saturated_list[rank_bank][upper[7 + 7 * k +: 6]] = 1'b1;
   endtask
 
   task automatic read_mark(input int rank_bank, output logic [31:0] data);

@@ -69,6 +69,104 @@
 
   // error patterns at every device, pairs, marks and the line of R8
 
+  function automatic logic [31:0] saturated_entry(input int place, input int device);
+    return 32'({1'b1, 6'(device)}) << (7 + 7 * place);
+  endfunction
+
+  // one read per line, each checked for its write-back
+  task automatic expect_writebacks(input logic [33:0] lines[$], input bit expected[$], input string what);
+    int first;
+    first = read_count - lines.size();
+    foreach (lines[k]) begin
+      int i;
+      i = (first + k) % READ_RING;
+      if (reads[i].addr != lines[k]) fail($sformatf("%s: read %0d is of another line", what, k));
+      else if (reads[i].wb_seen != expected[k])
+        fail($sformatf("%s: line %0d (status %0d, devices %0d/%0d) %s", what, k, reads[i].result.status, reads[i].result.device0,
+                       reads[i].result.device1, expected[k] ? "not written back" : "written back"));
+    end
+  endtask
+
+  task automatic saturated_list_case();
+    logic [33:0] lines[$];
+    bit expected[$];
+    logic [31:0] queued_before, queued;
+    int first;
+
+    // lists written over APB, in each place of the entry
+    set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE);
+    apb_read(REG_WB_COUNT, queued_before);
+    set_mark(40, 0, 0, saturated_entry(0, 12));
+    set_mark(41, 1, 30, saturated_entry(1, 12) | saturated_entry(2, 25));
+    lines = '{fresh_line(40), fresh_line(40), fresh_line(40), fresh_line(40), fresh_line(41), fresh_line(41), fresh_line(41)};
+    expected = '{0, 0, 1, 1, 0, 0, 1};
+    read_line(lines[0], device_error(0, 12, random_symbol()));
+    read_line(lines[1], device_error(0, 12, random_symbol()) ^ device_error(1, 12, random_symbol()));
+    read_line(lines[2], device_error(1, 25, random_symbol()));
+    read_line(lines[3], device_error(0, 12, random_symbol()) ^ device_error(1, 25, random_symbol()));
+    read_line(lines[4], device_error(0, 30, random_symbol()) ^ device_error(0, 12, random_symbol()));
+    read_line(lines[5], device_error(1, 30, random_symbol()) ^ device_error(1, 25, random_symbol()));
+    read_line(lines[6], device_error(0, 30, random_symbol()) ^ device_error(1, 7, random_symbol()));
+    drain();
+    expect_writebacks(lines, expected, "saturated list");
+    apb_read(REG_WB_COUNT, queued);
+    if (queued - queued_before != 3) fail($sformatf("saturated list: WB_COUNT rose by %0d, expected 3", queued - queued_before));
+
+    // the list of the lookup at read issue decides, not the one at the exit
+    set_mark(42, 0, 0);
+    lines.delete();
+    expected.delete();
+    lines.push_back(fresh_line(42));
+    expected.push_back(1);
+    read_line(lines[0], device_error(0, 9, random_symbol()), 0, 0, 1200);
+    wait_issued(read_count + 1);
+    set_mark(42, 0, 0, saturated_entry(0, 9));
+    lines.push_back(fresh_line(42));
+    expected.push_back(0);
+    read_line(lines[1], device_error(1, 9, random_symbol()));
+    wait_issued(read_count + 1);
+    lines.push_back(fresh_line(42));
+    expected.push_back(0);
+    read_line(lines[2], device_error(0, 9, random_symbol()), 0, 0, 1200);
+    wait_issued(read_count + 1);
+    set_mark(42, 0, 0);
+    lines.push_back(fresh_line(42));
+    expected.push_back(1);
+    read_line(lines[3], device_error(1, 9, random_symbol()));
+    drain(6000);
+    first = read_count - 4;
+    if (reads[first % READ_RING].dfi <= reads[(first + 1) % READ_RING].issue ||
+        reads[(first + 2) % READ_RING].dfi <= reads[(first + 3) % READ_RING].issue)
+      fail("saturated list at lookup: a long read came back before the list changed");
+    expect_writebacks(lines, expected, "saturated list at lookup");
+  endtask
+
+  // counts that saturate fill the three places of the list, and a fourth device keeps its write-backs
+  task automatic saturation_order_case();
+    int devices [4];
+    logic [31:0] data;
+    devices = '{7, 8, 10, 11};
+    set_mark(43, 0, 0);
+    foreach (devices[n]) begin
+      for (int k = 0; k < 8; k++) read_line(fresh_line(43), device_error(k % 2, devices[n], random_symbol()), cycle + 12 * k);
+      drain();
+      wait_cycles(20);
+    end
+    read_mark(43, data);
+    if (data != (saturated_entry(0, 7) | saturated_entry(1, 8) | saturated_entry(2, 10)))
+      fail($sformatf("mark entry 43 is %0h, expected devices 7, 8 and 10 in the saturated list", data));
+    saturated_list[43] = '0;
+    saturated_list[43][7] = 1;
+    saturated_list[43][8] = 1;
+    saturated_list[43][10] = 1;
+    for (int n = 0; n < 4; n++) read_line(fresh_line(43), device_error(0, devices[n], random_symbol()));
+    drain();
+    for (int n = 0; n < 4; n++)
+      if (reads[(read_count - 4 + n) % READ_RING].wb_seen != (n == 3))
+        fail($sformatf("device %0d with its count saturated: %s", devices[n], n == 3 ? "not written back with the list full" :
+                       "written back"));
+  endtask
+
   task automatic test_inject();
     logic [33:0] lines[$];
     logic [31:0] data;
@@ -116,9 +214,10 @@
       read_line(fresh_line(64 + k), device_error(0, marks[k], random_symbol()) ^ device_error(1, marks[k], random_symbol()));
       read_line(fresh_line(64 + k), device_error(1, marks[k], random_symbol()));
       for (int d = 0; d < 36; d++)
-        if (d != marks[k])
-          read_line(fresh_line(64 + k), device_error(0, marks[k], random_symbol()) ^ device_error(1, marks[k], random_symbol()) ^
-                                        device_error($urandom_range(0, 1), d, random_symbol()));
+        for (int c = 0; c < 2; c++)
+          if (d != marks[k])
+            read_line(fresh_line(64 + k), device_error(0, marks[k], random_symbol()) ^ device_error(1, marks[k], random_symbol()) ^
+                                          device_error(c, d, random_symbol()));
       for (int n = 0; n < 20; n++) begin
         int d, e, codeword;
         codeword = $urandom_range(0, 1);
@@ -219,6 +318,24 @@
     read_counts(121, counts);
     if (counts[3 * 7 +: 3] != 3'd7) fail($sformatf("count of device 7 in rank and bank 121 is %0d", counts[21 +: 3]));
     check_line_counters("inject");
+
+    // every device as the mark, with a second device one locator bit away in either codeword
+    set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE);
+    for (int m = 0; m < 36; m++) set_mark(m, 1, m);
+    first = read_count;
+    for (int m = 0; m < 36; m++)
+      for (int b = 0; b < 6; b++)
+        for (int c = 0; c < 2; c++)
+          if ((m ^ (1 << b)) < 36)
+            read_line(fresh_line(m), device_error(0, m, random_symbol()) ^ device_error(1, m, random_symbol()) ^
+                                     device_error(c, m ^ (1 << b), random_symbol()));
+    drain();
+    for (int id = first; id < read_count; id++)
+      if (reads[id % READ_RING].result.status != 2'd2) fail("model: a line with the mark and one other device is not status 2");
+
+    // saturated-device lists
+    saturated_list_case();
+    saturation_order_case();
   endtask
 
   // ordering hazards R1, R2 and R3
@@ -347,8 +464,229 @@
       fail($sformatf("R3 %s: CANCEL_COUNT rose by %0d, expected %0d", name, cancels_after - cancels_before, cancels));
   endtask
 
+  // every entry popped, the last one of the line kept
+  task automatic pop_log_entry(input logic [33:0] addr, output logic [63:0] entry, output bit found);
+    logic [31:0] count;
+    found = 0;
+    entry = '0;
+    apb_read(REG_LOG_COUNT, count);
+    for (int k = 0; k < int'(count); k++) begin
+      logic [63:0] word;
+      apb_read(REG_LOG_LO, word[31:0]);
+      apb_read(REG_LOG_HI, word[63:32]);
+      if (word[33:0] == addr) begin
+        entry = word;
+        found = 1;
+      end
+    end
+  endtask
+
+  // a scrub request for one line and a demand write 'offset' cycles after its DFI data, then scrub disabled
+  task automatic scrub_one_line(input logic [33:0] addr, input int offset);
+    int count;
+    int start;
+    apb_write(REG_SCRUB_START_LO, addr[31:0]);
+    apb_write(REG_SCRUB_START_HI, 32'(addr[33:32]));
+    apb_write(REG_SCRUB_END_LO, addr[31:0]);
+    apb_write(REG_SCRUB_END_HI, 32'(addr[33:32]));
+    apb_write(REG_SCRUB_INTERVAL, 32'd400);
+    count = read_count;
+    start = cycle;
+    set_ctrl(ctrl | CTRL_SCRUB);
+    while (read_count == count && cycle - start < 1000) @(negedge clk);
+    write_line(addr, reads[last_read() % READ_RING].issue + 8 + offset);
+    set_ctrl(ctrl & ~CTRL_SCRUB);
+    if (read_count == count || !reads[last_read() % READ_RING].scrub) fail("no scrub read of the line");
+  endtask
+
+  // A demand write accepted in cycle 'offset' of a corrected line, cycle 0 being its DFI cycle. Up to
+  // cycle 8 the line is stale and never queued. From cycle 9 it is queued, and the write cancels it.
+  task automatic exit_write_case(input bit scrub, input int offset);
+    logic [33:0] addr;
+    logic [31:0] queued_before, cancelled_before, queued, cancelled;
+    logic [63:0] entry;
+    bit found;
+    bit queue_expected;
+    int id, w, dfi;
+    string name;
+    name = $sformatf("%s line with a demand write in its cycle %0d", scrub ? "scrub" : "demand", offset);
+    queue_expected = offset >= 9;
+    drain();
+    apb_read(REG_WB_COUNT, queued_before);
+    apb_read(REG_CANCEL_COUNT, cancelled_before);
+    addr = fresh_line();
+    corrupt_line(addr, device_error(1, offset, random_symbol()));
+    if (scrub) begin
+      scrub_one_line(addr, offset);
+    end else begin
+      read_line(addr, '0, cycle + 3);
+      wait_issued(read_count + 1);
+      write_line(addr, reads[last_read() % READ_RING].issue + 8 + offset);
+    end
+    id = last_read();
+    dfi = reads[id % READ_RING].issue + 8;
+    drain();
+
+    w = write_of(addr);
+    if (w < 0 || write_accept[w % WRITE_RING] != dfi + offset || reads[id % READ_RING].dfi != dfi) begin
+      fail($sformatf("%s: write accepted in cycle %0d of the line, DFI data %0d cycles after cmd_rd", name,
+                     w < 0 ? -1 : write_accept[w % WRITE_RING] - reads[id % READ_RING].dfi, reads[id % READ_RING].dfi - reads[id % READ_RING].issue));
+      return;
+    end
+    if (reads[id % READ_RING].result.status != 2'd1) fail($sformatf("%s: model status %0d", name, reads[id % READ_RING].result.status));
+    if (reads[id % READ_RING].wb_seen) fail($sformatf("%s: write-back announced", name));
+    apb_read(REG_WB_COUNT, queued);
+    apb_read(REG_CANCEL_COUNT, cancelled);
+    if (queued - queued_before != 32'(queue_expected) || cancelled - cancelled_before != 32'(queue_expected))
+      fail($sformatf("%s: WB_COUNT rose by %0d and CANCEL_COUNT by %0d, expected %0d and %0d", name, queued - queued_before,
+                     cancelled - cancelled_before, queue_expected, queue_expected));
+    pop_log_entry(addr, entry, found);
+    if (!found) fail($sformatf("%s: no log entry", name));
+    else if (entry[55:54] != 2'd1 || entry[56] != scrub || entry[57] || entry[58] != !queue_expected)
+      fail($sformatf("%s: log entry %0h, expected status 1, scrub %0d, not dropped, stale %0d", name, entry, scrub,
+                     !queue_expected));
+
+    // the line holds the demand data
+    read_line(addr);
+    drain();
+    id = last_read();
+    if (reads[id % READ_RING].result.status != 2'd0 || reads[id % READ_RING].result.data != write_data[w % WRITE_RING])
+      fail($sformatf("%s: the line does not read back clean with the demand data", name));
+  endtask
+
+  // A demand write in cycle 9 of a corrected line, with the announcement order and cmd_wq empty,
+  // cancels the write that cmd_wq would load at the same edge.
+  task automatic cancel_load_case();
+    logic [33:0] addr;
+    logic [31:0] queued_before, cancelled_before, dropped_before, queued, cancelled, dropped;
+    int id, w, dfi, first;
+    bit next_seen;
+    drain();
+    apb_read(REG_WB_COUNT, queued_before);
+    apb_read(REG_CANCEL_COUNT, cancelled_before);
+    apb_read(REG_WB_DROP_COUNT, dropped_before);
+    announcements.delete();
+    log_announcements = 1;
+    addr = fresh_line();
+    corrupt_line(addr, device_error(0, 20, random_symbol()));
+    read_line(addr, '0, cycle + 3);
+    wait_issued(read_count + 1);
+    id = last_read();
+    dfi = reads[id % READ_RING].issue + 8;
+    write_line(addr, dfi + 9);
+    drain();
+    log_announcements = 0;
+
+    w = write_of(addr);
+    if (w < 0 || write_accept[w % WRITE_RING] != dfi + 9) fail("cancel at load: write not accepted in cycle 9 of the line");
+    if (reads[id % READ_RING].wb_seen) fail("cancel at load: the cancelled write-back was announced");
+    apb_read(REG_WB_COUNT, queued);
+    apb_read(REG_CANCEL_COUNT, cancelled);
+    if (queued - queued_before != 1 || cancelled - cancelled_before != 1)
+      fail($sformatf("cancel at load: WB_COUNT rose by %0d and CANCEL_COUNT by %0d, expected 1 and 1", queued - queued_before,
+                     cancelled - cancelled_before));
+    next_seen = 0;
+    foreach (announcements[k]) begin
+      if (announcements[k].addr == addr && announcements[k].corrected)
+        fail($sformatf("cancel at load: corrected write of the line announced in cycle %0d", announcements[k].cycle));
+      if (!next_seen && announcements[k].cycle >= dfi + 9) begin
+        next_seen = 1;
+        if (announcements[k].corrected || announcements[k].addr != addr)
+          fail($sformatf("cancel at load: the next announcement is %0h (corrected %0d), expected the demand write",
+                         announcements[k].addr, announcements[k].corrected));
+      end
+    end
+    if (!next_seen) fail("cancel at load: no announcement after the cancel");
+
+    // every corrected slot filled with the announcements held, the cancelled one among them
+    wq_ready_mode = READY_LOW;
+    first = read_count;
+    for (int k = 0; k < 32; k++) read_line(fresh_line(), device_error(k % 2, k, random_symbol()));
+    wait_issued(first + 32);
+    wait_cycles(30);
+    apb_read(REG_WB_COUNT, queued_before);
+    apb_read(REG_WB_DROP_COUNT, dropped);
+    if (queued_before - queued != 32 || dropped != dropped_before)
+      fail($sformatf("cancel at load: %0d of 32 write-backs queued and %0d dropped with every corrected slot free",
+                     queued_before - queued, dropped - dropped_before));
+    wq_ready_mode = READY_ALWAYS;
+    drain();
+    for (int k = first; k < first + 32; k++)
+      if (!reads[k % READ_RING].wb_seen) fail($sformatf("cancel at load: write-back %0d of 32 not announced", k - first));
+  endtask
+
+  // Writes offered in every cycle while the scheduler holds cmd_wq_ready low, with a read of each
+  // write's line issued in the cycle after the write would be accepted.
+  task automatic recent_full_case(input int line_count);
+    logic [33:0] lines [24];
+    int first_write, first_read, start, accepted, stale_reads;
+    string name;
+    name = $sformatf("recent-write set with %0d lines", line_count);
+    drain();
+    wq_ready_mode = READY_LOW;
+    for (int k = 0; k < line_count; k++) lines[k] = fresh_line();
+    first_write = write_count;
+    first_read = read_count;
+    start = cycle + 3;
+    for (int k = 0; k < 24; k++) write_line(lines[k % line_count], start);
+    for (int k = 0; k < 24; k++) read_line(lines[k % line_count], device_error(k % 2, 35 - k, random_symbol()), start + k + 1, 1);
+    wait_cycles(80);
+    accepted = write_count - first_write;
+    note($sformatf("%s: %0d writes accepted with cmd_wq_ready low", name, accepted));
+    // ready in cycle c needs RECENT_MARGIN entries free of the writes accepted up to cycle c-2
+    if (accepted > RECENT_WRITES - RECENT_MARGIN + 2 || accepted == 0)
+      fail($sformatf("%s: %0d writes accepted in cycles %0d to %0d with the announcements held, at most %0d expected", name,
+                     accepted, write_accept[first_write % WRITE_RING], write_accept[(write_count - 1) % WRITE_RING],
+                     RECENT_WRITES - RECENT_MARGIN + 2));
+    for (int k = 0; k < accepted; k++)
+      if (write_accept[(first_write + k) % WRITE_RING] != start + k)
+        note($sformatf("%s: write %0d accepted in cycle %0d, planned %0d", name, k, write_accept[(first_write + k) % WRITE_RING],
+                       start + k));
+    wq_ready_mode = READY_ALWAYS;
+    drain();
+
+    stale_reads = 0;
+    for (int id = first_read; id < first_read + 24; id++) begin
+      int i;
+      bit covered;
+      i = id % READ_RING;
+      covered = 0;
+      for (int k = 0; k < accepted; k++)
+        if (write_addr[(first_write + k) % WRITE_RING] == reads[i].addr && write_accept[(first_write + k) % WRITE_RING] < reads[i].issue)
+          covered = 1;
+      if (covered) stale_reads++;
+      if (covered && reads[i].wb_seen)
+        fail($sformatf("%s: read of %0h in cycle %0d written back over an unannounced write", name, reads[i].addr, reads[i].issue));
+    end
+    if (stale_reads < accepted) fail($sformatf("%s: only %0d reads followed an accepted write", name, stale_reads));
+
+    // the lines end with the newest demand data
+    first_read = read_count;
+    for (int k = 0; k < line_count; k++) read_line(lines[k]);
+    drain();
+    for (int k = 0; k < line_count; k++) begin
+      int i;
+      i = (first_read + k) % READ_RING;
+      if (reads[i].result.status != 2'd0 || reads[i].result.data != write_data[write_of(lines[k]) % WRITE_RING])
+        fail($sformatf("%s: line %0h does not hold its last demand write", name, lines[k]));
+    end
+  endtask
+
   task automatic test_hazards();
     start_codec();
+
+    // exit edge and cancel at load
+    exit_write_case(0, 6);
+    exit_write_case(0, 8);
+    exit_write_case(0, 9);
+    exit_write_case(1, 8);
+    exit_write_case(1, 9);
+    cancel_load_case();
+
+    // recent-write set with cmd_wq held
+    recent_full_case(24);
+    recent_full_case(3);
+
     test_r1();
     test_r2();
     r3_case("write to the held line", 0, 0, -100, 1, 1, 0);
@@ -424,6 +762,121 @@
 
   // both ways at full rate with every read corrected, then the corrected slots exhausted
 
+  // With fab_wr_ready high in cycle c, every bank had four free demand slots after edge c-1. A slot
+  // stored in cycle s is taken at edge s+1, and one named by cmd_wr in cycle t is free from cycle t+2.
+  function automatic void check_demand_room(input int first_write, input int from_cycle, input int to_cycle,
+                                            input string what);
+    int worst [2];
+    worst = '{0, 0};
+    for (int c = from_cycle; c < to_cycle && c - ready_log_start < READY_LOG; c++) begin
+      int held [2];
+      held = '{0, 0};
+      for (int w = first_write; w < write_count; w++) begin
+        int k;
+        k = w % WRITE_RING;
+        if (write_epoch[k] != epoch || write_slot[k] < 0) continue;
+        if (write_accept[k] + 2 <= c - 2 && (write_free[k] < 0 || write_free[k] >= c)) held[write_slot[k] / 64]++;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (held[b] > worst[b]) worst[b] = held[b];
+        if (ready_log[c - ready_log_start] && held[b] > DEMAND_SLOTS - 4)
+          fail($sformatf("%s: fab_wr_ready high in cycle %0d with %0d of the %0d demand slots of bank %0d taken", what, c,
+                         held[b], DEMAND_SLOTS, b));
+      end
+    end
+    note($sformatf("%s: at most %0d and %0d demand slots taken in banks 0 and 1", what, worst[0], worst[1]));
+  endfunction
+
+  // The scheduler writes only the slots of the banks not held. Writes go to distinct lines, since
+  // writes of one line must reach DFI in announced order.
+  task automatic bank_fill_case(input logic [1:0] held, input logic [1:0] released, input string what);
+    int first_write, start, accepted_held, accepted_released;
+    drain();
+    first_write = write_count;
+    for (int k = 0; k < READY_LOG; k++) ready_log[k] = 0;
+    start = cycle + 1;
+    ready_log_start = start;
+    hold_banks = held;
+    for (int k = 0; k < 140; k++) write_line(fresh_line(), start + 2);
+    wait_cycles(250);
+    accepted_held = write_count - first_write;
+
+    // the other bank read on DFI while the held one stays full
+    hold_banks = held & ~released;
+    wait_cycles(150);
+    accepted_released = write_count - first_write;
+    hold_banks = 2'b00;
+    drain();
+    note($sformatf("%s: %0d writes accepted with banks %b held, %0d with banks %b held, 140 after the release", what,
+                   accepted_held, held, accepted_released, held & ~released));
+    if (accepted_held >= 140) fail($sformatf("%s: fab_wr_ready never fell with the slots of banks %b held", what, held));
+    check_demand_room(first_write, start, cycle, what);
+    ready_log_start = -1;
+  endtask
+
+  // Fabric writes offered in every cycle beside a stream of reads of one kind. Only lines that can
+  // be written back cost a fabric cycle: 0 clean, 1 errors at the mark only, 2 one codeword
+  // corrected and the other uncorrectable, 3 a device in the saturated list, 4 kinds 2 and 3
+  // alternating with lines that can be written back.
+  task automatic ready_cost_case(input int kind);
+    int first_read, first_dfi, last_dfi, low, costly;
+    string name;
+    name = $sformatf("fabric write cost of read kind %0d", kind);
+    drain();
+    first_read = read_count;
+    costly = 0;
+    for (int k = 0; k < 100; k++) begin
+      logic [575:0] error;
+      int rank_bank;
+      rank_bank = 90;
+      case (kind)
+        0: error = '0;
+        1: begin
+          rank_bank = 91;
+          error = device_error(k % 2, 14, random_symbol()) ^ ((k % 3 == 0) ? device_error(1 - k % 2, 14, random_symbol()) : '0);
+        end
+        2: error = device_error(0, k % 36, random_symbol()) ^ two_devices_in(1);
+        3: begin
+          rank_bank = 92;
+          error = device_error(k % 2, 27, random_symbol());
+        end
+        default: begin
+          if (k % 3 == 0) begin
+            error = device_error(k % 2, 3 + k % 30, random_symbol());
+            costly++;
+          end else if (k % 3 == 1) begin
+            error = device_error(1, k % 36, random_symbol()) ^ two_devices_in(0);
+          end else begin
+            rank_bank = 92;
+            error = device_error(k % 2, 27, random_symbol());
+          end
+        end
+      endcase
+      read_line(fresh_line(rank_bank), error, cycle + 30);
+    end
+    for (int k = 0; k < 150; k++) write_line(fresh_line(), cycle + 20);
+    for (int k = 0; k < READY_LOG; k++) ready_log[k] = 0;
+    ready_log_start = cycle + 1;
+    drain();
+    first_dfi = reads[first_read % READ_RING].dfi;
+    last_dfi = reads[(first_read + 99) % READ_RING].dfi;
+    low = 0;
+    for (int c = first_dfi + 7; c <= last_dfi + 7; c++) if (!ready_log[c - ready_log_start]) low++;
+    note($sformatf("%s: fab_wr_ready low in %0d of %0d cycles, %0d lines can be written back", name, low,
+                   last_dfi - first_dfi + 1, costly));
+    if (last_dfi - first_dfi != 99) fail($sformatf("%s: the reads were not back to back", name));
+    if (low != costly) fail($sformatf("%s: fab_wr_ready low in %0d cycles, expected %0d", name, low, costly));
+    ready_log_start = -1;
+  endtask
+
+  function automatic logic [575:0] two_devices_in(input int codeword);
+    int first, second;
+    first = $urandom_range(0, 35);
+    do second = $urandom_range(0, 35);
+    while (second == first);
+    return device_error(codeword, first, random_symbol()) ^ device_error(codeword, second, random_symbol());
+  endfunction
+
   task automatic test_fullrate();
     logic [31:0] queued, dropped;
     int first;
@@ -455,6 +908,16 @@
     wq_ready_mode = READY_ALWAYS;
     drain();
     check_writeback_counters("announcements held");
+
+    // demand slots of one bank held by the scheduler
+    bank_fill_case(2'b10, 2'b00, "bank 1 held");
+    bank_fill_case(2'b11, 2'b01, "both banks held, then bank 0 written");
+    bank_fill_case(2'b11, 2'b10, "both banks held, then bank 1 written");
+
+    // fabric cycles lost to write-backs
+    set_mark(91, 1, 14);
+    set_mark(92, 0, 0, saturated_entry(0, 27));
+    for (int kind = 0; kind < 5; kind++) ready_cost_case(kind);
   endtask
 
   // clk domain reset
@@ -488,6 +951,93 @@
     wait_cycles(4);
     if (read_count <= first || reads[first % READ_RING].issue != open_cycle + 1)
       fail($sformatf("%s: first read not issued in the cycle after the first credit", what));
+    drain();
+  endtask
+
+  function automatic bit handshake_pending(input int kind);
+    case (kind)
+      0: return fab_rd_valid === 1'b1 && cmd_wq_valid === 1'b1 && cmd_scrub_valid === 1'b1 && fab_wr_ready === 1'b1 &&
+                fab_wr_valid === 1'b1;
+      1: return cmd_rd_credit === 1'b1 && credit_burst > 0 && credit_burst < CREDITS - 8;
+      default: return dfi_wrdata_en === 1'b1 && fab_rd_valid === 1'b1 && fab_wr_ready === 1'b1 && fab_wr_valid === 1'b1;
+    endcase
+  endfunction
+
+  // rst_n at its minimum length, asserted 'phase' ns after a clk edge in a cycle with the handshakes of
+  // 'kind' pending: 0 every port stalled, 1 the credits after opening, 2 DFI write data and both fabric ports
+  task automatic reset_pending(input int kind, input real phase);
+    int start;
+    int first_write;
+    logic [33:0] lost[$];
+    logic [31:0] data;
+    string name;
+    string pending;
+    if (kind == 0) pending = "every port stalled";
+    else if (kind == 1) pending = "credits after opening";
+    else pending = "DFI write data";
+    name = $sformatf("rst_n %0.2f ns into a cycle with %s", phase, pending);
+    workload_mix = 0;
+    first_write = write_count;
+    start = cycle;
+    if (kind == 0) begin
+      apb_write(REG_SCRUB_START_LO, POOL_BASE[31:0]);
+      apb_write(REG_SCRUB_START_HI, 32'(POOL_BASE[33:32]));
+      apb_write(REG_SCRUB_END_LO, POOL_BASE[31:0] + 32'd15);
+      apb_write(REG_SCRUB_END_HI, 32'(POOL_BASE[33:32]));
+      apb_write(REG_SCRUB_INTERVAL, 32'd2);
+      scrub_ready_percent = 0;
+      rd_ready_mode = READY_LOW;
+      wq_ready_mode = READY_LOW;
+      set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE | CTRL_SCRUB);
+
+      // writes start late, since cmd_wq held low soon fills the recent-write set
+      start = cycle;
+      read_generator = 1;
+      while (!(fab_rd_valid === 1'b1 && cmd_scrub_valid === 1'b1) && cycle - start < 200) @(negedge clk);
+      write_generator = 1;
+    end else begin
+      if (kind == 1) core_reset(30.0);
+      read_generator = 1;
+      write_generator = 1;
+    end
+
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      #(phase);
+      if (handshake_pending(kind)) break;
+      if (cycle - start > 800) begin
+        fail($sformatf("%s: the handshakes never came", name));
+        break;
+      end
+    end
+    read_generator = 0;
+    write_generator = 0;
+    assert_core_reset();
+    garbage_inputs = 1;
+    #30.0;
+    rst_n = 1;
+    @(negedge clk);
+    garbage_inputs = 0;
+    rd_ready_mode = READY_ALWAYS;
+    wq_ready_mode = READY_ALWAYS;
+    scrub_ready_percent = 100;
+    workload_mix = 0;
+
+    // writes accepted before the reset that never reached DRAM
+    for (int w = first_write; w < write_count; w++)
+      if (!write_done[w % WRITE_RING]) lost.push_back(write_addr[w % WRITE_RING]);
+    wait_open();
+    apb_expect(REG_CTRL, {27'h0, CTRL_RESET}, $sformatf(" after %s", name));
+    apb_expect(REG_SCRUB_START_LO, 32'h0, $sformatf(" after %s", name));
+    apb_expect(REG_SCRUB_END_LO, 32'h0, $sformatf(" after %s", name));
+    apb_expect(REG_SCRUB_INTERVAL, 32'd1024, $sformatf(" after %s", name));
+    apb_expect(REG_WB_COUNT, 32'h0, $sformatf(" after %s", name));
+    set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE);
+
+    // the lines read back without the lost data
+    note($sformatf("%s: %0d accepted writes lost", name, lost.size()));
+    foreach (lost[k]) read_line(lost[k]);
     drain();
   endtask
 
@@ -579,6 +1129,36 @@
       first_access($sformatf("reset %0d", n + 2));
       set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE);
     end
+
+    // scan shift with rst_n low, then a functional reset and traffic
+    read_generator = 0;
+    write_generator = 0;
+    drain();
+    assert_core_reset();
+    garbage_inputs = 1;
+    @(negedge clk);
+    scan_en = 1;
+    test_mode = 1;
+    for (int k = 0; k < 100; k++) begin
+      scan_in = $urandom;
+      @(negedge clk);
+    end
+    scan_en = 0;
+    test_mode = 0;
+    #30.0;
+    rst_n = 1;
+    @(negedge clk);
+    garbage_inputs = 0;
+    first_access("reset after scan shift");
+    set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE);
+
+    // each kind of pending handshake, at several points of the cycle
+    reset_pending(0, 0.05);
+    reset_pending(0, 0.6);
+    reset_pending(1, 0.3);
+    reset_pending(1, 0.85);
+    reset_pending(2, 0.3);
+    reset_pending(2, 0.85);
     print_statistics("reset_core");
   endtask
 
@@ -737,6 +1317,148 @@
     apb_expect(addr, 32'h5A5A_A5A5 & mask);
     apb_write(addr, 32'h0);
     apb_expect(addr, 32'h0);
+  endtask
+
+  // one entry at index 0 and at each single-bit index, all different
+  task automatic mark_index_case();
+    logic [31:0] data;
+    for (int b = 0; b <= 8; b++) begin
+      int index;
+      index = (b == 8) ? 0 : 1 << b;
+      set_mark(index, 1, b + 2, saturated_entry(0, 30 - b));
+    end
+    for (int b = 0; b <= 8; b++) begin
+      int index;
+      index = (b == 8) ? 0 : 1 << b;
+      read_mark(index, data);
+      if (data != ({25'h0, 1'b1, 6'(b + 2)} | saturated_entry(0, 30 - b)))
+        fail($sformatf("mark entry %0d reads %0h after writes of every single-bit index", index, data));
+    end
+  endtask
+
+  // Five mark writes to three entries with a demand read in every cycle, so that the buffered
+  // writes cannot retire and the last one waits. The third and fourth replace buffered writes. The reads must keep going while the test thread
+  // is stalled on APB, which the caller arranges.
+  task automatic fill_mark_buffer(input int first_index);
+    apb_write(REG_MARK_INDEX, 32'(first_index));
+    apb_write(REG_MARK_DATA, {25'h0, 1'b1, 6'd20});
+    apb_write(REG_MARK_CMD, 32'h1);
+    apb_write(REG_MARK_INDEX, 32'(first_index + 1));
+    apb_write(REG_MARK_DATA, {25'h0, 1'b1, 6'd24});
+    apb_write(REG_MARK_CMD, 32'h1);
+    apb_write(REG_MARK_DATA, {25'h0, 1'b1, 6'd21});
+    apb_write(REG_MARK_CMD, 32'h1);
+    apb_write(REG_MARK_INDEX, 32'(first_index));
+    apb_write(REG_MARK_DATA, {25'h0, 1'b1, 6'd22});
+    apb_write(REG_MARK_CMD, 32'h1);
+    apb_write(REG_MARK_INDEX, 32'(first_index + 2));
+    apb_write(REG_MARK_DATA, {25'h0, 1'b1, 6'd23});
+    apb_write(REG_MARK_CMD, 32'h1);
+    wait_not_busy(REG_MARK_CMD);
+    mark_valid[first_index] = 1;
+    mark_device[first_index] = 6'd22;
+    mark_valid[first_index + 1] = 1;
+    mark_device[first_index + 1] = 6'd21;
+    mark_valid[first_index + 2] = 1;
+    mark_device[first_index + 2] = 6'd23;
+  endtask
+
+  task automatic blocked_table_case();
+    logic [127:0] counts;
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    int first;
+
+    // known counts in entries 50 and 51
+    for (int k = 50; k < 52; k++) begin
+      apb_write(REG_COUNT_INDEX, 32'(k));
+      apb_write(REG_COUNT_CMD, 32'h2);
+      wait_not_busy(REG_COUNT_CMD);
+    end
+    read_line(fresh_line(50), device_error(0, 4, random_symbol()));
+    read_line(fresh_line(50), device_error(1, 4, random_symbol()), cycle + 20);
+    read_line(fresh_line(51), device_error(0, 6, random_symbol()), cycle + 40);
+    drain();
+    wait_cycles(20);
+
+    // table commands behind a waiting mark write, and lookups that must see the buffered writes
+    workload_mix = 2;
+    read_generator = 1;
+    wait_cycles(20);
+    fill_mark_buffer(52);
+    first = read_count;
+    read_line(fresh_line(52), device_error(0, 22, random_symbol()) ^ device_error(1, 22, random_symbol()) ^
+                              device_error(0, 5, random_symbol()));
+    read_line(fresh_line(53), device_error(0, 21, random_symbol()) ^ device_error(1, 9, random_symbol()));
+    read_line(fresh_line(54), device_error(1, 23, random_symbol()) ^ device_error(1, 30, random_symbol()));
+    apb_write(REG_COUNT_INDEX, 32'd50);
+    apb_write(REG_COUNT_CMD, 32'h1);
+    // the access after a waiting one must not be answered before it is performed
+    fork
+      begin
+        apb_write(REG_COUNT_INDEX, 32'd51);
+        apb_expect(REG_ID, 32'hDDDC_0001, " after a write that waited");
+      end
+      begin
+        wait_cycles(200);
+        read_generator = 0;
+      end
+    join
+    wait_not_busy(REG_COUNT_CMD);
+    note($sformatf("reads of rank and bank 52 to 54 issued in cycles %0d to %0d, after MARK_CMD read not busy",
+                   reads[first % READ_RING].issue, reads[(first + 2) % READ_RING].issue));
+    for (int k = 0; k < 4; k++) apb_read(REG_COUNT_DATA0 + 12'(4 * k), counts[32 * k +: 32]);
+    if (counts[3 * 4 +: 3] != 3'd2 || counts[127:108] != 20'd2)
+      fail($sformatf("count read of entry 50 behind a waiting mark write: %0h, expected device 4 at 2", counts));
+    drain();
+    for (int k = 0; k < 3; k++)
+      if (reads[(first + k) % READ_RING].result.status != 2'd2)
+        fail($sformatf("read of rank and bank %0d issued after its mark write: model status %0d", 52 + k,
+                       reads[(first + k) % READ_RING].result.status));
+
+    // read and clear in one command
+    apb_write(REG_COUNT_CMD, 32'h3);
+    wait_not_busy(REG_COUNT_CMD);
+    for (int k = 0; k < 4; k++) apb_read(REG_COUNT_DATA0 + 12'(4 * k), counts[32 * k +: 32]);
+    if (counts[3 * 6 +: 3] != 3'd1 || counts[127:108] != 20'd1)
+      fail($sformatf("read and clear of entry 51: %0h, expected device 6 at 1", counts));
+    read_counts(51, counts);
+    if (counts != 0) fail($sformatf("entry 51 after the read and clear command: %0h", counts));
+    for (int k = 52; k < 55; k++) begin
+      read_mark(k, data);
+      if (data != {25'h0, 1'b1, k == 52 ? 6'd22 : k == 53 ? 6'd21 : 6'd23})
+        fail($sformatf("mark entry %0d is %0h after the buffered writes", k, data));
+    end
+
+    // presetn while a table write waits on the clk side: it is performed once, and the next access follows it
+    workload_mix = 2;
+    read_generator = 1;
+    wait_cycles(20);
+    fill_mark_buffer(56);
+    apb_write(REG_COUNT_INDEX, 32'd60);
+    apb_write(REG_COUNT_CMD, 32'h1);
+    fork
+      begin
+        apb_access(1, REG_COUNT_INDEX, 32'd61, data, error, completed);
+        if (completed) note("COUNT_INDEX write completed before presetn");
+      end
+      begin
+        wait_cycles(150);
+        apb_reset(30.0);
+        fork
+          apb_expect(REG_COUNT_INDEX, 32'd61, " after presetn during its write");
+          begin
+            wait_cycles(40);
+            read_generator = 0;
+          end
+        join
+      end
+    join
+    wait_not_busy(REG_COUNT_CMD);
+    drain();
+    for (int k = 52; k < 59; k++) set_mark(k, 0, 0);
+    workload_mix = 0;
   endtask
 
   task automatic test_registers();
@@ -921,6 +1643,10 @@
     drain();
     apb_expect(REG_LOG_COUNT, 32'd128);
     apb_expect(REG_LOG_DROP_COUNT, 32'd4);
+
+    // table addressing and commands under load
+    mark_index_case();
+    blocked_table_case();
   endtask
 
   // patrol scrub
@@ -988,6 +1714,22 @@
       end
       if (!found) fail("no log entry of the uncorrectable scrub line");
     end
+
+    // requests at once for intervals 0 and 1
+    for (int interval = 0; interval < 2; interval++) begin
+      int seen;
+      apb_write(REG_SCRUB_INTERVAL, 32'(interval));
+      seen = scrub_seen.size();
+      set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE | CTRL_SCRUB);
+      while (scrub_seen.size() < seen + 30) @(negedge clk);
+      set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE);
+      drain();
+      for (int k = seen + 1; k < seen + 30; k++)
+        if (scrub_seen_raise[k] - scrub_seen_cycle[k - 1] > 2)
+          fail($sformatf("scrub request %0d cycles after the previous transfer with SCRUB_INTERVAL %0d",
+                         scrub_seen_raise[k] - scrub_seen_cycle[k - 1], interval));
+    end
+    apb_write(REG_SCRUB_INTERVAL, 32'd6);
 
     // no requests with scrub disabled
     requests = scrub_seen.size();

@@ -1,0 +1,19 @@
+SYNTHESIS = gatesyn
+PNR = laypnr
+SIMULATOR = poppy
+EQUIVALENCE = eqcheck
+
+SYNTH_SCRIPT = tools/synth.tcl
+PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+
+run_synthesis = $(SYNTHESIS) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1
+run_layout = $(PNR_RUN) -log $(2).log $(1)
+run_equivalence = tools/equivalence.sh $(1) $(2) $(3)
+
+# benches (top, file list, log), netlists without the cells' timing
+run_rtl_simulation = tools/simulate.sh $(1) $(2) $(3)
+run_netlist_simulation = tools/simulate.sh $(1) $(2) $(3) -nospecify
+
+# steps that use the layout tool's own commands
+ROUTE_REPAIR_HOOK = tools/route_repair.tcl
+export ROUTE_REPAIR_HOOK

@@ -1,0 +1,120 @@
+include flow/config.mk
+include tools/tools.mk
+-include model/model.mk
+
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SNAPSHOT = $(SYNTH_DIR)/sources
+SYNTH_SOURCES = $(patsubst $(SNAPSHOT)/rtl/dddc_clock_gate.sv,flow/cells/dddc_clock_gate.v,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))
+FLOORPLAN = $(RUN)/2_floorplan
+PLACE = $(RUN)/3_place
+CTS = $(RUN)/4_cts
+SCAN_HOLD = $(RUN)/4_2_scan_hold
+GLOBAL_ROUTE = $(RUN)/5_1_grt
+ROUTE = $(RUN)/5_2_route
+FINAL = $(RUN)/6_final
+PICTURE = doc/images/$(DESIGN)_$(VARIANT).png
+
+export FUNC_SDC SHIFT_SDC
+
+.PHONY: synth floorplan place cts grt route final picture bench equivalence early check check-bad-case ci signoff signoff-run check-final clean
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN).odb
+place: $(PLACE).odb
+cts: $(CTS).odb
+grt: $(GLOBAL_ROUTE).odb
+route: $(ROUTE).odb
+final: $(FINAL).gds
+picture: $(PICTURE)
+
+# synthesis reads a copy of the sources, which the equivalence check then proves against
+$(NETLIST): $(RTL_FILES) flow/cells/dddc_clock_gate.v $(FUNC_SDC) $(SYNTH_SCRIPT) flow/config.mk tools/tools.mk
+	rm -rf $(SNAPSHOT)
+	mkdir -p $(SNAPSHOT)
+	tar cf - $(RTL_FILES) | tar xf - -C $(SNAPSHOT)
+	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_SOURCES))
+	python3 scripts/cell_counts.py $(NETLIST) > $(SYNTH_DIR)/cells_by_unit.tsv
+	cat $(SYNTH_DIR)/cells_by_unit.tsv
+
+$(FLOORPLAN).odb: $(NETLIST) flow/read_design.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  flow/checks.tcl
+	mkdir -p $(RUN)
+	NETLIST=$(NETLIST) OUT=$(FLOORPLAN) $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN))
+
+$(PLACE).odb: $(FLOORPLAN).odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+	IN=$(FLOORPLAN) OUT=$(PLACE) $(call run_layout,flow/place.tcl,$(PLACE))
+
+$(CTS).odb: $(PLACE).odb flow/cts.tcl flow/scan_reorder.tcl flow/read_corners.tcl flow/checks.tcl
+	IN=$(PLACE) OUT=$(CTS) $(call run_layout,flow/cts.tcl,$(CTS))
+
+$(SCAN_HOLD).odb: $(CTS).odb flow/scan_hold.tcl flow/read_corners.tcl flow/checks.tcl
+	IN=$(CTS) OUT=$(SCAN_HOLD) $(call run_layout,flow/scan_hold.tcl,$(SCAN_HOLD))
+
+$(GLOBAL_ROUTE).odb: $(SCAN_HOLD).odb flow/global_route.tcl flow/read_corners.tcl flow/checks.tcl
+	IN=$(SCAN_HOLD) OUT=$(GLOBAL_ROUTE) $(call run_layout,flow/global_route.tcl,$(GLOBAL_ROUTE))
+
+$(ROUTE).odb: $(GLOBAL_ROUTE).odb flow/detail_route.tcl flow/read_corners.tcl flow/checks.tcl $(ROUTE_REPAIR_HOOK)
+	IN=$(GLOBAL_ROUTE) OUT=$(ROUTE) $(call run_layout,flow/detail_route.tcl,$(ROUTE))
+
+$(FINAL).def: $(ROUTE).odb flow/final.tcl flow/read_corners.tcl flow/checks.tcl
+	IN=$(ROUTE) OUT=$(FINAL) $(call run_layout,flow/final.tcl,$(FINAL))
+
+# the cells' layouts merged into the routed DEF; the srams have no layout and stay as boxes
+$(FINAL).gds: $(FINAL).def scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeram.*' -o $@
+
+$(PICTURE): $(FINAL).def scripts/layout_image.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$@ openroad -no_init -no_splash -exit scripts/layout_image.tcl \
+	  > $(RUN)/picture.log 2>&1
+
+equivalence: $(PLACE).odb
+	STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(PLACE).v,$(RUN)/equivalence,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))
+	for file in $(RTL_FILES); do cmp $$file $(SNAPSHOT)/$$file || exit 1; done
+
+early: $(PLACE).odb
+	signoff run signoff/dddc.toml -D variant=$(VARIANT) -D build=$(BUILD) --early $(PLACE).def
+
+check: $(PLACE).odb
+	python3 scripts/check_floorplan.py --def $(PLACE).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# the check must refuse a floorplan with a cell in the keep-out, a misplaced pin and a turned macro
+check-bad-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/check_floorplan.py --def tests/cases/flow_floorplan_bad.def --variant base \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --pending /dev/null > $(BUILD)/check_bad_case.txt
+	grep -q "^FAIL  keep-out cells" $(BUILD)/check_bad_case.txt
+	grep -q "^FAIL  pin sides and zones" $(BUILD)/check_bad_case.txt
+	grep -q "^FAIL  macro orientation" $(BUILD)/check_bad_case.txt
+
+# the sources' checks: the bench on the RTL, its mutants and its coverage
+bench:
+	signoff run signoff/dddc.toml -j 6 --out $(BUILD)/signoff/sources --only lock,design,bench,mutants,coverage
+
+# every step runs, so that one landing shows all that fails; the sources' checks go beside the flow
+ci:
+	$(MAKE) -k -j 2 bench ci-flow
+
+ci-flow:
+	status=0; \
+	$(MAKE) place || status=1; \
+	$(MAKE) -k -j 2 equivalence early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad || status=1; \
+	exit $$status
+
+# the whole sign-off of the base outline from its own build, then the project's own checks on the final
+# layout and netlist; every one runs, and any one fails the target
+signoff: $(FINAL).gds $(PICTURE)
+	$(MAKE) -k signoff-run check-final fourstate scan-shift SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(CTS).log
+
+signoff-run:
+	signoff run signoff/dddc.toml -D variant=$(VARIANT) -D build=$(BUILD)
+
+check-final: $(FINAL).def
+	python3 scripts/check_floorplan.py --def $(FINAL).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+clean:
+	rm -rf $(BUILD)
+
+include tests/checks.mk

@@ -1,0 +1,40 @@
+source flow/read_design.tcl
+source flow/checks.tcl
+read_db $::env(IN).odb
+refuse_empty_queries
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# first placement, which gives the chain order
+set density 0.62
+global_placement -density $density
+source flow/scan_stitch.tcl
+
+# timing-driven placement of the stitched netlist
+global_placement -incremental -timing_driven -routability_driven -density $density
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_connect
+
+check_macros
+check_supplies
+check_endpoints
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $::env(OUT).paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT).drv.rpt
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v

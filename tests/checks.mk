@@ -1,0 +1,52 @@
+CHECKS = build/checks
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = $(wildcard tb/models/*.sv)
+
+# reset check on the RTL, with the kit's model of the clock gate cell
+FOURSTATE_SOURCES = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) $(RTL_FILES) \
+  tests/fourstate/dddc_fourstate_tb.sv
+FOURSTATE_BAD = $(CHECKS)/fourstate_bad
+
+fourstate:
+	mkdir -p $(CHECKS)/fourstate
+	printf '%s\n' $(FOURSTATE_SOURCES) > $(CHECKS)/fourstate/files.f
+	$(call run_rtl_simulation,dddc_fourstate_tb,$(CHECKS)/fourstate/files.f,$(CHECKS)/fourstate/run.log)
+
+# the bench must see apb_pready unknown once the bridge no longer resets it
+fourstate-bad:
+	rm -rf $(FOURSTATE_BAD)
+	mkdir -p $(FOURSTATE_BAD)
+	sed "/if (!apb_rst_n) begin/,/end else begin/{/apb_pready <= 1'b0;/d}" rtl/dddc_apb_bridge.sv \
+	  > $(FOURSTATE_BAD)/dddc_apb_bridge.sv
+	! cmp -s rtl/dddc_apb_bridge.sv $(FOURSTATE_BAD)/dddc_apb_bridge.sv
+	printf '%s\n' $(patsubst rtl/dddc_apb_bridge.sv,$(FOURSTATE_BAD)/dddc_apb_bridge.sv,$(FOURSTATE_SOURCES)) \
+	  > $(FOURSTATE_BAD)/files.f
+	! $(call run_rtl_simulation,dddc_fourstate_tb,$(FOURSTATE_BAD)/files.f,$(FOURSTATE_BAD)/run.log)
+	grep -q "^unknown  apb_pready" $(FOURSTATE_BAD)/run.log
+
+# scan shift through every chain of the placed netlist. The routed one is checked with
+# SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(CTS).log, because the clock tree stage reorders the chains.
+SCAN_NETLIST ?= $(PLACE).v
+SCAN_CHAINS ?= $(PLACE).log
+SCAN_MODELS = $(addprefix $(CELL_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+SCAN_BAD = $(CHECKS)/scan_shift_bad
+scan_bench = python3 scripts/scan_shift.py --netlist $(1) --chains $(SCAN_CHAINS) --models $(SCAN_MODELS) \
+  --macros $(MACRO_MODELS) --work $(2)
+
+scan-shift:
+	$(call scan_bench,$(SCAN_NETLIST),$(CHECKS)/scan_shift)
+	$(call run_netlist_simulation,scan_shift_tb,$(CHECKS)/scan_shift/files.f,$(CHECKS)/scan_shift/run.log)
+
+# chains 3 and 20 crossed must fail, and only they
+scan-shift-bad:
+	rm -rf $(SCAN_BAD)
+	mkdir -p $(SCAN_BAD)
+	python3 -B scripts/scan_cross.py --netlist $(SCAN_NETLIST) --chains 3 20 --out $(SCAN_BAD)/crossed.v
+	$(call scan_bench,$(SCAN_BAD)/crossed.v,$(SCAN_BAD))
+	! $(call run_netlist_simulation,scan_shift_tb,$(SCAN_BAD)/files.f,$(SCAN_BAD)/run.log)
+	grep -q "^chain 3 .*FAIL$$" $(SCAN_BAD)/run.log
+	grep -q "^chain 20 .*FAIL$$" $(SCAN_BAD)/run.log
+	test "$$(grep -c ' pass$$' $(SCAN_BAD)/run.log)" -eq 30
+
+.PHONY: fourstate fourstate-bad scan-shift scan-shift-bad

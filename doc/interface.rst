@@ -406,6 +406,9 @@ South edge
 directly, because a ready sampled a cycle late would drop or repeat a transfer. In
 ``shift`` mode both clocks run at 10 ns from the tester, and the 32 chains run from
 ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` carries no function in ``func`` mode.
+A shift overwrites the flops of both clock domains, so both ``rst_n`` and ``presetn`` must
+be asserted after it, at their minimum lengths, before functional traffic. The SRAM
+wrappers hold their macros disabled while ``scan_en`` is high, so no table is written.
 
 
 Data formats

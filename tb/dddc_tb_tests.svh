@@ -1130,11 +1130,15 @@
       set_ctrl(CTRL_WRITEBACK | CTRL_IRQ_UE);
     end
 
-    // scan shift with rst_n low, then a functional reset and traffic
+    // scan shift with both resets low, then functional traffic; the shift scrambles the flops of
+    // both domains, so both resets follow it
     read_generator = 0;
     write_generator = 0;
     drain();
     assert_core_reset();
+    presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
     garbage_inputs = 1;
     @(negedge clk);
     scan_en = 1;
@@ -1147,6 +1151,7 @@
     test_mode = 0;
     #30.0;
     rst_n = 1;
+    presetn = 1;
     @(negedge clk);
     garbage_inputs = 0;
     first_access("reset after scan shift");

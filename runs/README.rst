@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its day, in functional mode at SS 0.63 V 100 C with scan
+flops, clock gates, 5% derates and 27 ps of setup uncertainty. Before the clock tree the clocks are
+ideal, so hold is the slack at SS with ideal clocks and says little. Area is that of the standard cells,
+taps and macros as placed. Overflow and DRC count wait for global and detailed routing.
+
+==========  ========  =========  =========  ==========  ========  =========  =========  ======================
+Run         Outline   Stage      WNS (ps)   TNS (ps)    Hold      Overflow   DRC        Area (um2)
+==========  ========  =========  =========  ==========  ========  =========  =========  ======================
+place-01    base      placement  -76.2      -18,238.1   +6.1      not run    not run    27,375
+place-02    base      placement  -3.7       -4.5        +10.6     not run    not run    27,464
+place-03    base      placement  -76.6      -387.7      +10.5     not run    not run    27,469
+place-04    base      placement  0 (+26.1)  0           +10.5     not run    not run    27,634
+place-04s   strip     placement  0          0           +10.5     not run    not run    27,619
+place-05    base      placement  0          0           +10.5     not run    not run    27,618
+place-06    base      placement  0 (+14.0)  0           +8.2      not run    not run    27,556
+place-07    base      placement  0          0           +8.2      not run    not run    27,625
+route-01    base      routed     +22.3      0           -22.8     0          5          29,842
+route-02    base      routed     +26.4      0           -14.5     0          0          29,546
+route-03    base      routed     +22.6      0           +4.9      0          0          29,052
+route-04    base      routed     +26.9      0           +4.5      0          0          28,794
+route-04s   strip     routed     +35.8      0           +4.2      0          0          28,771
+signoff-01  base      signed     +26.9      0           +4.5      0          0          28,794
+==========  ========  =========  =========  ==========  ========  =========  =========  ======================
+
+From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
+over SS, TT and FF in both modes, with extracted parasitics and propagated clocks. Hold there is the
+worst of functional and shift mode, overflow is that of the last global route, and the DRC count is the
+router's markers (the kit's deck passed on ``route-02`` and ``route-04``, the two layouts that it ran
+on). Area is that of the cells, taps and macros before fill. ``route-04s`` is the strip
+outline built by the same flow from the same netlist, with the router's own slack figures, since no
+sign-off configuration of the strip exists yet.
+
+``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
+that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
+reads a copy of the sources, on the RTL of that hour (83,040 cells, 23,247 flops).
+
+The placed netlists of ``place-04`` and ``place-06``, with scan flops, stitched chains and repair
+buffers, were proved equal to their RTL in functional mode with ``scan_en`` held low, in 10 and 12
+minutes. Two earlier proofs failed because the RTL had changed between synthesis and the proof, which
+the synthesis copy of the sources now rules out. In the floorplan check every run up to ``place-06`` fails
+utilization and chain length (``synth-01-size.rst``), and passes the rest. ``place-07`` passes all of
+it (47.5% placed, chains of at most 747 flops).
+
+Records
+-------
+
+- ``synth-01-size.rst``: the first synthesis of the full RTL, its cell count by unit, and what it means
+  for the outline and the scan chains.
+- ``place-02-setup-repair.rst``: setup repair at placement.
+- ``place-04-full-adder.rst``: the full adder cell barred in synthesis.
+- ``route-01-first-layout.rst``: the first routed layouts on the new outline, the stack gap, the SRAM
+  clock buffers, the shift hold stage, the bump map, and the whole sign-off of ``route-02``.
+- ``route-03-scan-order.rst``: scan chains re-stitched in clock-leaf order after the tree, which halved
+  the hold buffers and brought routed utilization to 50.0%.
+- ``route-04-signoff.rst``: the same flow on the RTL of commit a7a3a9b, judged from a frozen copy of the
+  sources, and where it stands against the sign-off.
+- ``signoff-01-whole.rst``: the first whole sign-off run to its end, on ``route-04`` rebuilt in a build
+  folder of its own, with ``--record``: two checks failed (a bench fault in gate simulation, mended and
+  passed again by ``--only gatesim`` as ``signoff-01g``, and the write throughput goal).

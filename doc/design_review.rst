@@ -110,8 +110,9 @@ First reading
      - serious
      - A 256-cycle walk clears both tables after each ``rst_n`` with the ports closed. The
        SRAM wrappers hold chip enable low while ``scan_en`` is high.
-     - bench run ``reset_core``, tables made dirty and cleared by the walk, passes.
-       Four-state run and a shift followed by reset and traffic planned
+     - bench run ``reset_core``, tables made dirty and cleared by the walk, and a shift
+       followed by both resets and traffic, passes on the RTL and the final netlist (run
+       ``signoff-01g``). The four-state reset check passes on the RTL
    * - R10
      - The read return column faced west into a 4.3 um gap in front of the error-count
        macro, with 1,024 data pins and about 2,600 hold buffers, while its output stage
@@ -119,23 +120,24 @@ First reading
      - serious
      - The column is mirrored (MY) with its pins facing a 24 um east strip that holds the
        output stage. The small tables moved north.
-     - planned: placement density and global-route congestion of the east strip in the
-       220 x 275 um outline
+     - runs ``route-03`` and ``route-04``: global route with no overflow, no router
+       markers, setup met at sign-off (``signoff-01``)
    * - R11
      - The write buffer's 12 um channel faced 2,084 pins and needed 814 um2 of registers,
        muxes and hold buffers, 72% of its area before taps and 106% with a skid.
      - serious
      - The channel is 24 um wide and holds the bank registers and hold buffers only (36%,
        estimate).
-     - planned: placement density and global-route overflow in the channel in the
-       220 x 275 um outline
+     - runs ``route-03`` and ``route-04``: no global-route overflow and no router markers
+       in the 220 x 275 um outline
    * - R12
      - With point feeds on M9 50 um apart, the SRAM clusters at about 3 W/mm2 see about
        5.6% static drop against 3%.
      - serious
      - Each bump feeds over its 16 um pad, the M8 and M9 mesh is denser over the SRAM
        clusters, and the bump map is in the integration notes.
-     - planned: sign-off IR per rail in both outlines with that bump map
+     - sign-off run ``signoff-01``, base outline: VDD 1.39%, VSS 2.81%. The second
+       outline is not judged yet
    * - R13
      - 17,000 to 20,000 flops give 9,800 to 11,300 um2 of routed cells. In 180 x 225 um
        that is 54 to 57% in the base outline and 57 to 61% after the strip, above 56%.
@@ -146,8 +148,9 @@ First reading
        outline is now 220 x 275 um (47.4% at placement, estimate) and chains hold up to
        750 flops.
      - flow runs ``place-04`` to ``place-06``: 63.9% in 190 x 237.5 um and chains of 747,
-       floorplan check fails both, outline and chains set again. The 220 x 275 um outline
-       is planned
+       floorplan check fails both, outline and chains set again. In 220 x 275 um the
+       routed ``route-04`` has 49.5% and chains of at most 750, and the floorplan check
+       passes
    * - M1
      - One solver lane cannot keep up with a marked device, because DFI has no
        back-pressure.
@@ -279,8 +282,8 @@ The Result column records whether each case held in the design as built.
        be accepted (two free entries, counting the writes accepted up to two cycles
        before).
      - fixed
-     - both models, fail without the fix with one entry. A bench test of a write burst
-       with ``cmd_wq_ready`` low is planned
+     - both models, fail without the fix with one entry. Bench run ``hazards`` (a write
+       in every cycle with ``cmd_wq_ready`` low, each line read back) passes
    * - S4
      - An accepted fabric write finds its only free demand slots in the bank that the DFI
        read uses in its store cycle, and has nowhere to go.
@@ -289,8 +292,9 @@ The Result column records whether each case held in the design as built.
        accepted but not yet stored. A write-back is dropped and counted when the other
        bank has no free corrected slot.
      - fixed
-     - bench runs ``workload`` and ``fullrate`` pass. A test with DFI reads held on the
-       bank that holds the free slots is planned
+     - bench run ``fullrate`` (the scheduler drains one bank only) passes, with
+       ``fab_wr_ready`` never high while a bank had fewer free demand slots than the rule
+       needs
    * - S5
      - The reset gating at the pins changes handshakes in mid-cycle into a fabric that
        keeps running. A ready that falls mid-cycle and read requests that never return

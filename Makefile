@@ -14,10 +14,12 @@ GLOBAL_ROUTE = $(RUN)/5_1_grt
 ROUTE = $(RUN)/5_2_route
 FINAL = $(RUN)/6_final
 PICTURE = doc/images/$(DESIGN)_$(VARIANT).png
+VIEWS = $(RUN)/views/$(DESIGN)
+VIEW_CORNERS = SS TT FF
 
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place cts grt route final picture bench equivalence early check check-bad-case ci signoff signoff-run check-final clean
+.PHONY: synth floorplan place cts grt route final picture views bench equivalence early check check-bad-case ci signoff signoff-run check-final clean
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN).odb
@@ -27,6 +29,7 @@ grt: $(GLOBAL_ROUTE).odb
 route: $(ROUTE).odb
 final: $(FINAL).gds
 picture: $(PICTURE)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # synthesis reads a copy of the sources, which the equivalence check then proves against
 $(NETLIST): $(RTL_FILES) flow/cells/dddc_clock_gate.v $(FUNC_SDC) $(SYNTH_SCRIPT) flow/config.mk tools/tools.mk
@@ -69,6 +72,12 @@ $(PICTURE): $(FINAL).def scripts/layout_image.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$@ openroad -no_init -no_splash -exit scripts/layout_image.tcl \
 	  > $(RUN)/picture.log 2>&1
+
+# hand-off views for integration: abstract LEF, netlist, SDC, and Liberty and SPEF at each corner
+$(VIEWS)_%.lib: $(FINAL).def flow/views.tcl
+	mkdir -p $(dir $(VIEWS))
+	IN=$(FINAL) OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" \
+	  $(call run_layout,flow/views.tcl,$(VIEWS)_$*)
 
 equivalence: $(PLACE).odb
 	STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(PLACE).v,$(RUN)/equivalence,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))

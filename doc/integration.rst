@@ -228,8 +228,9 @@ chain follows from its stitched order, which the netlist gives. In functional mo
 Views
 =====
 
-The Makefile builds these views for each outline from its routed database, except the
-netlist and constraints, which both outlines share.
+``make final`` writes the GDS and ``make views`` the other views into the outline's build
+folder (``views/``). Each timing view comes from a session of its own corner, so that no
+view carries another corner's delays.
 
 .. list-table::
    :header-rows: 1
@@ -238,18 +239,25 @@ netlist and constraints, which both outlines share.
    * - View
      - Content
    * - GDS
-     - full layout, merged with the kit's cell and SRAM layouts
+     - the routed layout merged with the kit's cell layouts; the SRAMs stay as their LEF
+       boxes, since the kit ships no layout for them
    * - LEF
-     - abstract with the outline, pins on their layers, M1 to M7 blocked except M1 to M4
-       over the keep-out, and the M8 and M9 supply mesh
+     - abstract of the routed block, written by the layout tool
    * - Liberty
-     - timing model of the ports at the slow corner for setup and the fast corner for hold
+     - timing model of the ports at SS, TT and FF (``dddc_SS.lib`` and so on). The writer
+       leaves out exceptions given with ``-through`` or ``-to``, so the model can be
+       tighter than the block
    * - netlist
-     - the frozen netlist after scan stitching, the same for both outlines
+     - the routed netlist, with the scan chains stitched
    * - SPEF
-     - parasitics of the routed block, per outline and corner
+     - parasitics of the routed block, from the layout tool's extraction, at each corner
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+     - the ``func`` constraints as the layout tool reads them after the clock tree; the
+       ``shift`` constraints are ``constraints/dddc_shift.sdc``
+
+These views were written for the base outline from run ``route-04`` and have not been
+checked against the layout or read back at a top level. The second outline has no views
+yet.
 
 The hand-off also carries, for each outline, the timing and IR results, the SRAM power
 figures above and the pin comparison between the outlines.

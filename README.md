@@ -30,7 +30,8 @@ whole run has not been repeated since the bench fix.
 - Open: the write throughput goal; the second outline (`VARIANT=strip` routes with no overflow and no
   router markers in run `route-04s`, but has no sign-off configuration, bump list or pin comparison yet,
   and its chains are stitched from its own placement rather than taken from the frozen base netlist);
-  the hand-off views (LEF, Liberty, SPEF and SDC for integration) are not written by the Makefile yet.
+  the hand-off views (`make views`: abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF)
+  were written for the base outline but not yet checked against the layout or read at a top level.
 
 Figures below come from run `signoff-01` unless another run is named. Its layout was built from the RTL
 of commit a7a3a9b with the flow committed in 87685e7. The commits after those change the bench, the
@@ -77,6 +78,7 @@ netlist.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow's stages, each saving its database under `build/flow/base` (`VARIANT=strip` for the second outline) |
 | `make signoff` | rebuilds the base outline to GDS and runs the whole sign-off and the floorplan check on it |
+| `make views` | the hand-off views of the routed outline in its build folder's `views/` |
 | `make fourstate`, `make scan-shift` | the project's four-state reset check and scan shift check (with `-bad` targets that must fail) |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make model-reference` | the reference model's self-check |

@@ -33,6 +33,12 @@ whole run has not been repeated since the bench fix.
   the hand-off views (`make views`: abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF)
   were written for the base outline but not yet checked against the layout or read at a top level.
 
+Known weaknesses: the longest scan chain has exactly the 750 flops allowed and utilization is 49.5%
+against 50%, so neither has margin; hold at FF is +4.5 ps and the VSS drop 2.81% of 3%; the RTL's
+immediate assertions can fire at the first clock edge before reset acts when a simulation starts from a
+random two-state state (not seen by the sign-off's runs, which pass); and make redoes a stage when an
+input's date changes, not only its content.
+
 Figures below come from run `signoff-01` unless another run is named. Its layout was built from the RTL
 of commit a7a3a9b with the flow committed in 87685e7. The commits after those change the bench, the
 documents and the records, not the RTL or the flow.

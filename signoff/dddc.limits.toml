@@ -1,4 +1,4 @@
-# Karratha-DDDC codec, the specification's limits for the block dddc (both outlines)
+# Karratha-DDDC codec, the specification's limits for the block dddc, base outline
 kind = "block"
 kit = "asap7"
 cells = 100000                 # twice the planned 50,000: synthesis settings alone move the count by half
@@ -108,3 +108,8 @@ max = 4
 [[goal]]
 figure = "bench_max_corrected_latency_cycles"
 max = 11
+
+# base outline, 220 um by 275 um, the outline that gives 50% utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 60500

@@ -142,7 +142,6 @@ module dddc #(
   logic [1:0][7:0]       solve_device_value;
   logic [1:0]            solve_mark_used;
   logic [1:0][7:0]       solve_mark_value;
-  logic                  solve_writeback_hint;
 
   // exit of the correction pipeline
   logic                  exit_valid;
@@ -169,7 +168,6 @@ module dddc #(
   logic                  wb_slot_valid;
   logic [6:0]            wb_slot;
   logic                  wb_stale;
-  logic                  wb_expect;
   logic                  recent_room;
   logic                  announce_valid;
   logic [6:0]            announce_slot;
@@ -322,8 +320,7 @@ module dddc #(
     .solve_device_mask(solve_device_mask),
     .solve_device_value(solve_device_value),
     .solve_mark_used(solve_mark_used),
-    .solve_mark_value(solve_mark_value),
-    .solve_writeback_hint(solve_writeback_hint)
+    .solve_mark_value(solve_mark_value)
   );
 
   dddc_correct u_correct (
@@ -359,10 +356,6 @@ module dddc #(
     .corr_data(corr_data),
     .corr_status(corr_status)
   );
-
-  // A write-back stores six cycles after syn2. The solver can tell in solve3, which is the cycle in
-  // which the write buffer must hold back a fabric write.
-  assign wb_expect = solve_writeback_hint & ctrl_writeback_en;
 
   dddc_hazard u_hazard (
     .clk(clk),
@@ -428,7 +421,6 @@ module dddc #(
     .fab_wr_tag(fab_wr_tag),
     .fab_wr_data(fab_wr_data),
     .recent_room(recent_room),
-    .wb_expect(wb_expect),
     .cmd_wr_valid(cmd_wr_valid),
     .cmd_wr_slot(cmd_wr_slot),
     .enc_valid(enc_valid),

@@ -220,9 +220,19 @@ module dddc_hazard (
   // room for the registered write and writes in this and the next cycle
   assign recent_room = recent_count <= 5'(RECENT_ENTRIES - 3);
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since a random start state need not be legal
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ordering checks
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(allocate & queued[allocate_entry]));
       assert (!(allocate & announce_valid & (allocate_entry == announce_entry)));
       assert (!(demand_valid & (recent_count == 5'(RECENT_ENTRIES)) & !release_oldest));
@@ -234,5 +244,6 @@ module dddc_hazard (
       assert ((cancel_seen & queued) == '0);
     end
   end
+`endif
 
 endmodule

@@ -170,11 +170,22 @@ module dddc_read_return (
   assign leave_valid = fab_rd_valid & fab_rd_ready;
   assign leave_index = out_index;
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since a random start state need not be legal
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(clean_valid & corr_valid & (clean_index == corr_index)));
       assert (!wait_push | (wait_count != 7'(BUFFER_LINES)));
     end
   end
+`endif
 
 endmodule

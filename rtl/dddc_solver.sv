@@ -8,7 +8,9 @@ module dddc_solver
   input  logic                  scan_en,
 
   input  logic                  syn_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  dddc_pkg::mark_entry_t syn_mark,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [1:0][31:0]      syn_syndrome,
   input  logic [1:0]            syn_zero,
   input  logic [7:0]            syn_mark_locator,
@@ -19,12 +21,8 @@ module dddc_solver
   output logic [1:0][35:0]      solve_device_mask,
   output logic [1:0][7:0]       solve_device_value,
   output logic [1:0]            solve_mark_used,
-  output logic [1:0][7:0]       solve_mark_value,
-  output logic                  solve_writeback_hint
+  output logic [1:0][7:0]       solve_mark_value
 );
-
-  logic [1:0] lane_candidate;
-  logic [1:0] lane_failed;
 
   // one lane per codeword, and only the two-lane build is verified
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -55,7 +53,6 @@ module dddc_solver
       logic [7:0]       solve1_syndrome;
       logic             solve1_marked;
       logic [5:0]       solve1_mark;
-      logic [2:0][6:0]  solve1_saturated;
 
       logic [35:0]      solve2_match;
       logic             solve2_zero;
@@ -63,8 +60,6 @@ module dddc_solver
       logic [7:0]       solve2_syndrome;
       logic             solve2_marked;
       logic [5:0]       solve2_mark;
-      logic [2:0][6:0]  solve2_saturated;
-      logic             saturated;
 
       logic [35:0]      solve3_match;
       logic             solve3_single;
@@ -74,7 +69,6 @@ module dddc_solver
       logic [7:0]       solve3_scaled;
       logic [7:0]       solve3_syndrome;
       logic             solve3_marked;
-      logic             solve3_saturated;
 
       logic [35:0]      solve4_match;
       logic             solve4_single;
@@ -134,8 +128,6 @@ module dddc_solver
         solve1_syndrome <= syndrome[0];
         solve1_marked <= syn_mark.mark_valid;
         solve1_mark <= syn_mark.mark_device;
-        solve1_saturated <= {syn_mark.sat2_valid, syn_mark.sat2_device, syn_mark.sat1_valid, syn_mark.sat1_device,
-                             syn_mark.sat0_valid, syn_mark.sat0_device};
       end
 
       // position search over all devices
@@ -157,7 +149,6 @@ module dddc_solver
         solve2_syndrome <= solve1_syndrome;
         solve2_marked <= solve1_marked;
         solve2_mark <= solve1_mark;
-        solve2_saturated <= solve1_saturated;
       end
 
       // located device
@@ -169,13 +160,6 @@ module dddc_solver
       end
 
       assign found = |solve2_match;
-
-      always_comb begin
-        saturated = 1'b0;
-        for (int k = 0; k < 3; k++) begin
-          saturated = saturated | (solve2_saturated[k][6] & (solve2_saturated[k][5:0] == device));
-        end
-      end
       assign difference = {1'b0, device} - {1'b0, solve2_mark};
 
       always_ff @(posedge stage_clk[3]) begin
@@ -187,7 +171,6 @@ module dddc_solver
         solve3_scaled <= solve2_scaled;
         solve3_syndrome <= solve2_syndrome;
         solve3_marked <= solve2_marked;
-        solve3_saturated <= saturated;
       end
 
       // forney factor
@@ -233,8 +216,6 @@ module dddc_solver
       end
 
       // outcome as far as solve3 knows it, for the write buffer's early warning
-      assign lane_candidate[lane] = active[3] & solve3_single & !solve3_saturated;
-      assign lane_failed[lane] = active[3] & !solve3_single & !(solve3_marked & solve3_zero);
 
       // idle lanes report a clean codeword
       assign solve_outcome[lane] = solve5_outcome & {2{active[5]}};
@@ -265,13 +246,7 @@ module dddc_solver
       assign solve_device_value[lane] = '0;
       assign solve_mark_used[lane] = 1'b0;
       assign solve_mark_value[lane] = '0;
-      assign lane_candidate[lane] = 1'b0;
-      assign lane_failed[lane] = active[3];
     end
   end
-
-  // A line can be written back three cycles on if an unmarked device below saturation is corrected
-  // and neither codeword fails. Staleness is not known here, so the warning can still be spent in vain.
-  assign solve_writeback_hint = (|lane_candidate) & !(|lane_failed);
 
 endmodule

@@ -321,9 +321,19 @@ module dddc_tracker (
 
   assign cmd_rd_credit = credit_pulse;
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since a random start state need not be legal
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ordering checks
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!request_valid | free_found);
       assert (!leave_valid | busy[leave_index]);
       assert (!exit_live | busy[exit_entry]);
@@ -335,5 +345,6 @@ module dddc_tracker (
       assert (!head_present | (head_register == order_index[order_read]));
     end
   end
+`endif
 
 endmodule

@@ -11,7 +11,6 @@ module dddc_write_buffer (
   input  logic [511:0]          fab_wr_data,
 
   input  logic                  recent_room,
-  input  logic                  wb_expect,
 
   input  logic                  cmd_wr_valid,
   input  logic [6:0]            cmd_wr_slot,
@@ -42,6 +41,8 @@ module dddc_write_buffer (
   localparam int ORDER_ENTRIES = 128;
 
   logic accept;
+  logic corrected_store;
+  logic demand_stall;
 
   assign accept = fab_wr_valid & fab_wr_ready;
 
@@ -70,7 +71,7 @@ module dddc_write_buffer (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       east_valid <= 1'b0;
-    end else begin
+    end else if (!demand_stall) begin
       east_valid <= accept;
     end
   end
@@ -84,6 +85,8 @@ module dddc_write_buffer (
   end
 
   // channel register beside the macros
+  // A write-back takes the store cycle of a waiting fabric write, which then stays in this
+  // register while the east register holds the next one. Ready is low in that cycle.
   logic         channel_valid;
   logic [33:0]  channel_addr;
   logic [7:0]   channel_tag;
@@ -93,14 +96,14 @@ module dddc_write_buffer (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       channel_valid <= 1'b0;
-    end else begin
+    end else if (!demand_stall) begin
       channel_valid <= east_valid;
     end
   end
 
   dddc_clock_gate u_channel_gate (
     .clk(clk),
-    .enable(east_valid),
+    .enable(east_valid & ~demand_stall),
     .test_enable(scan_en),
     .gated_clk(channel_clk)
   );
@@ -158,7 +161,6 @@ module dddc_write_buffer (
   assign wb_slot_valid = corrected_any[wb_bank];
   assign wb_slot = {wb_bank, 2'b11, corrected_first[wb_bank]};
 
-  logic       corrected_store;
   logic [6:0] corrected_slot;
 
   always_ff @(posedge clk) begin
@@ -189,7 +191,8 @@ module dddc_write_buffer (
 
   assign demand_index = demand_first[demand_bank];
   assign demand_slot = {demand_bank, demand_index};
-  assign demand_store = channel_valid;
+  assign demand_stall = corrected_store & channel_valid;
+  assign demand_store = channel_valid & ~corrected_store;
 
   // macro ports
   logic [1:0]         bank_ce;
@@ -335,11 +338,11 @@ module dddc_write_buffer (
   end
 
   // fabric write ready
-  // A fabric write accepted in the next cycle is stored two cycles after it, in the cycle where
-  // a line now in solve3 may store its write-back. Ready drops for it, so the two never meet.
+  // Ready is low in the cycle in which a write-back stores, because that cycle's store goes to
+  // the write-back and the fabric write pipeline holds still.
   logic ready_next;
 
-  assign ready_next = core_open & recent_room & ~wb_expect & (demand_count[0] >= 6'd4) & (demand_count[1] >= 6'd4);
+  assign ready_next = core_open & recent_room & ~wb_request & (demand_count[0] >= 6'd4) & (demand_count[1] >= 6'd4);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -448,13 +451,25 @@ module dddc_write_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since a random start state need not be legal
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(corrected_store & demand_store));
+      assert (!(corrected_store & accept));
       assert (!demand_store | demand_any[demand_bank]);
       assert (!(read_valid & corrected_store & (read_slot[6] == corrected_slot[6])));
       assert (!order_enter | (order_count != 8'(ORDER_ENTRIES)));
     end
   end
+`endif
 
 endmodule

@@ -67,6 +67,7 @@
       "+test=stall",
       "+test=fullrate",
       "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_apb",
       "+test=registers",
       "+test=scrub",

@@ -633,17 +633,6 @@ module dddc_tb;
     return reads[i].saturated[device];
   endfunction
 
-  // A line that corrects an unmarked device whose count is below saturation, with no uncorrectable
-  // codeword, must hold fabric writes off in its cycle 7. The count seen here can only be higher than
-  // the one the codec looked up at read issue, so this never asks for more than the rule does.
-  function automatic bit blocks_fabric_write(input int i);
-    decode_t result;
-    result = reads[i].result;
-    if (!ctrl[0] || !(result.status == 2'd1 || result.status == 2'd2)) return 0;
-    return (result.touched[0] && device_unsaturated(i, result.device0)) ||
-           (result.touched[1] && device_unsaturated(i, result.device1));
-  endfunction
-
   // write-back class at the exit edge
   function automatic void classify(input int id);
     int i;
@@ -662,7 +651,11 @@ module dddc_tb;
       reads[i].wb_class = WB_NONE;
     else reads[i].wb_class = WB_MAYBE;
 
-    if (reads[i].wb_class == WB_SURE) stat_wb_sure++;
+    // a line written back for sure stores in its cycle 9, which holds fabric writes off
+    if (reads[i].wb_class == WB_SURE) begin
+      stat_wb_sure++;
+      write_blocked[(reads[i].dfi + 9) % 64] = reads[i].dfi + 9;
+    end
     if (reads[i].wb_class == WB_MAYBE) stat_wb_maybe++;
     if (result.status != 2'd3) begin
       if (result.touched[0]) device_events[reads[i].rank_bank][result.device0]++;
@@ -711,8 +704,8 @@ module dddc_tb;
     if (ready_log_start >= 0 && cycle >= ready_log_start && cycle - ready_log_start < READY_LOG)
       ready_log[cycle - ready_log_start] = fab_wr_ready === 1'b1;
     if (fab_wr_ready === 1'b1 && write_blocked[cycle % 64] == cycle)
-      fail($sformatf("fab_wr_ready high in cycle 7 of the line on dfi_rddata in cycle %0d, which can be written back",
-                     cycle - 7));
+      fail($sformatf("fab_wr_ready high in cycle 9 of the line on dfi_rddata in cycle %0d, which is written back",
+                     cycle - 9));
     if (!(fab_wr_valid && fab_wr_ready === 1'b1)) return;
     if (garbage_inputs) begin
       fail("fabric write accepted while the codec is in reset or clearing its tables");
@@ -1204,7 +1197,6 @@ module dddc_tb;
       next_dfi_data = reads[i].raw;
       reads[i].dfi = cycle;
       reads[i].dfi_done = 1;
-      if (blocks_fabric_write(i)) write_blocked[(cycle + 7) % 64] = cycle + 7;
       if (!reads[i].scrub) begin
         if (reads[i].result.status == 2'd0 && reserved[(cycle + 4) % 64] != cycle + 4) begin
           reads[i].predicted = cycle + 4;

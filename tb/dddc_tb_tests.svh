@@ -500,7 +500,9 @@
   endtask
 
   // A demand write accepted in cycle 'offset' of a corrected line, cycle 0 being its DFI cycle. Up to
-  // cycle 8 the line is stale and never queued. From cycle 9 it is queued, and the write cancels it.
+  // cycle 8 the line is stale and never queued. Its write-back stores in cycle 9, in which no fabric
+  // write is accepted, and is announced in that cycle while the order is empty, so a write from
+  // cycle 10 on follows it.
   task automatic exit_write_case(input bit scrub, input int offset);
     logic [33:0] addr;
     logic [31:0] queued_before, cancelled_before, queued, cancelled;
@@ -534,12 +536,13 @@
       return;
     end
     if (reads[id % READ_RING].result.status != 2'd1) fail($sformatf("%s: model status %0d", name, reads[id % READ_RING].result.status));
-    if (reads[id % READ_RING].wb_seen) fail($sformatf("%s: write-back announced", name));
+    if (reads[id % READ_RING].wb_seen != queue_expected)
+      fail($sformatf("%s: write-back %s", name, queue_expected ? "not announced" : "announced"));
     apb_read(REG_WB_COUNT, queued);
     apb_read(REG_CANCEL_COUNT, cancelled);
-    if (queued - queued_before != 32'(queue_expected) || cancelled - cancelled_before != 32'(queue_expected))
-      fail($sformatf("%s: WB_COUNT rose by %0d and CANCEL_COUNT by %0d, expected %0d and %0d", name, queued - queued_before,
-                     cancelled - cancelled_before, queue_expected, queue_expected));
+    if (queued - queued_before != 32'(queue_expected) || cancelled - cancelled_before != 0)
+      fail($sformatf("%s: WB_COUNT rose by %0d and CANCEL_COUNT by %0d, expected %0d and 0", name, queued - queued_before,
+                     cancelled - cancelled_before, queue_expected));
     pop_log_entry(addr, entry, found);
     if (!found) fail($sformatf("%s: no log entry", name));
     else if (entry[55:54] != 2'd1 || entry[56] != scrub || entry[57] || entry[58] != !queue_expected)
@@ -554,10 +557,11 @@
       fail($sformatf("%s: the line does not read back clean with the demand data", name));
   endtask
 
-  // A demand write in cycle 9 of a corrected line, with the announcement order and cmd_wq empty,
-  // cancels the write that cmd_wq would load at the same edge.
+  // A corrected line's write-back stores in its cycle 9 and waits at the head of the announcement
+  // order behind a demand write that cmd_wq holds with its ready low. A demand write to the line in
+  // the cycle of the next ready pulse cancels the write that cmd_wq would load at that edge.
   task automatic cancel_load_case();
-    logic [33:0] addr;
+    logic [33:0] addr, other;
     logic [31:0] queued_before, cancelled_before, dropped_before, queued, cancelled, dropped;
     int id, w, dfi, first;
     bit next_seen;
@@ -568,17 +572,23 @@
     announcements.delete();
     log_announcements = 1;
     addr = fresh_line();
+    other = fresh_line();
     corrupt_line(addr, device_error(0, 20, random_symbol()));
+    wq_ready_mode = READY_LOW;
     read_line(addr, '0, cycle + 3);
     wait_issued(read_count + 1);
     id = last_read();
     dfi = reads[id % READ_RING].issue + 8;
-    write_line(addr, dfi + 9);
+    write_line(other, dfi + 2);
+    wq_ready_pulse = dfi + 12;
+    write_line(addr, dfi + 12);
+    wait_cycles(dfi + 20 - cycle);
+    wq_ready_mode = READY_ALWAYS;
     drain();
     log_announcements = 0;
 
     w = write_of(addr);
-    if (w < 0 || write_accept[w % WRITE_RING] != dfi + 9) fail("cancel at load: write not accepted in cycle 9 of the line");
+    if (w < 0 || write_accept[w % WRITE_RING] != dfi + 12) fail("cancel at load: write not accepted in cycle 12 of the line");
     if (reads[id % READ_RING].wb_seen) fail("cancel at load: the cancelled write-back was announced");
     apb_read(REG_WB_COUNT, queued);
     apb_read(REG_CANCEL_COUNT, cancelled);
@@ -589,7 +599,7 @@
     foreach (announcements[k]) begin
       if (announcements[k].addr == addr && announcements[k].corrected)
         fail($sformatf("cancel at load: corrected write of the line announced in cycle %0d", announcements[k].cycle));
-      if (!next_seen && announcements[k].cycle >= dfi + 9) begin
+      if (!next_seen && announcements[k].cycle >= dfi + 12 && announcements[k].addr != other) begin
         next_seen = 1;
         if (announcements[k].corrected || announcements[k].addr != addr)
           fail($sformatf("cancel at load: the next announcement is %0h (corrected %0d), expected the demand write",
@@ -677,10 +687,11 @@
 
     // exit edge and cancel at load
     exit_write_case(0, 6);
+    exit_write_case(0, 7);
     exit_write_case(0, 8);
-    exit_write_case(0, 9);
+    exit_write_case(0, 10);
     exit_write_case(1, 8);
-    exit_write_case(1, 9);
+    exit_write_case(1, 10);
     cancel_load_case();
 
     // recent-write set with cmd_wq held
@@ -861,7 +872,7 @@
     first_dfi = reads[first_read % READ_RING].dfi;
     last_dfi = reads[(first_read + 99) % READ_RING].dfi;
     low = 0;
-    for (int c = first_dfi + 7; c <= last_dfi + 7; c++) if (!ready_log[c - ready_log_start]) low++;
+    for (int c = first_dfi + 9; c <= last_dfi + 9; c++) if (!ready_log[c - ready_log_start]) low++;
     note($sformatf("%s: fab_wr_ready low in %0d of %0d cycles, %0d lines can be written back", name, low,
                    last_dfi - first_dfi + 1, costly));
     if (last_dfi - first_dfi != 99) fail($sformatf("%s: the reads were not back to back", name));

@@ -68,12 +68,13 @@ First reading
      - With both ways at full rate, the DFI read uses one write-buffer bank every cycle and
        a fabric write the other. Write-backs never find a bank, and they vanish.
      - serious
-     - The order on a bank is DFI read, corrected write, fabric write. ``fab_wr_ready``
-       drops in cycle 7 of every line that can be written back. With no free corrected
-       slot, a write-back is dropped, counted and logged.
+     - The order on a bank is DFI read, corrected write, fabric write. A write-back stores
+       in its line's cycle 9, the fabric write that would store then waits a cycle, and
+       ``fab_wr_ready`` is low in that cycle. With no free corrected slot, a write-back is
+       dropped, counted and logged.
      - bench run ``fullrate``, every read corrected beside full-rate writes (1,500
        write-backs, none dropped), then 60 write-backs with the announcements held (32
-       queued, 28 dropped and counted), passes. Bench run ``workload``, 999 DFI writes per
+       queued, 28 dropped and counted), passes. Bench run ``workload``, 1,000 DFI writes per
        1,000 cycles, passes
    * - R6
      - ``rst_n`` alone with 64 reads outstanding. Credits never return and the scheduler

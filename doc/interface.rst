@@ -489,12 +489,11 @@ in each of these cases:
 * while a bank has fewer than four free demand slots,
 * in cycle c, when the writes accepted up to cycle c-2 that are still in the recent-write
   set fill more than 14 of its 16 entries (the writes of cycles c-1 and c then still fit),
-* while ``CTRL.writeback_en`` is set, in cycle 7 of every line that can be written back
-  (cycle 0 being its DFI cycle). Such a line has no uncorrectable codeword and corrects,
-  in at least one codeword, an unmarked device that is not in the saturated-device list
-  looked up for it. Ready is low in that cycle whether or not the line is then written
-  back, for example when it turns out stale. Clean lines, uncorrectable lines and lines
-  with errors only at the marked device leave it high.
+* in cycle 9 of every line whose write-back is requested at its exit in cycle 8 (cycle 0
+  being its DFI cycle), including one that is then dropped for want of a free corrected
+  slot. The write-back stores in that cycle. A line that is not written back, because it
+  is clean, uncorrectable, stale or has errors only at the marked or a saturated device,
+  leaves ready high.
 
 A write accepted in cycle t is announced on ``cmd_wq`` in cycle t+3 at the earliest, with
 its own tag, address and a demand slot.
@@ -644,8 +643,8 @@ resource. In it, t is the cycle in which a demand write is accepted on the fabri
      - The setting applies from the ``clk`` cycle in which the write is performed. A line at
        its exit in that cycle may use either value.
    * - corrected and fabric write on a bank
-     - They never store in the same cycle, because ``fab_wr_ready`` is low in cycle 7 of
-       every line that can be written back (section Fabric write). The DFI read comes
+     - The write-back stores first. A fabric write that would store in that cycle waits one
+       cycle, and ``fab_wr_ready`` is low in it (section Fabric write). The DFI read comes
        first, and each write takes the bank that the read does not use.
    * - write-back with no free corrected slot in the free bank
      - The write-back is dropped, counted in ``WB_DROP_COUNT`` and marked in the line's log

@@ -309,16 +309,16 @@ state of the cycle before. It is high only while all of the following hold.
 * The recent-write set, counting the writes accepted up to two cycles before, has at least
   two free entries (rule 4 below). The writes of the cycle before and of this cycle then
   still fit in its 16 entries.
-* While ``writeback_en`` is set, the cycle is not cycle 7 of a line that can be written
-  back. Such a line corrects an unmarked device below saturation in at least one codeword
-  and has no uncorrectable codeword, which the solver knows in solve3 (cycle 6). Its
-  write-back may be stored in its cycle 9, where a fabric write accepted in its cycle 7
-  would be stored, so fabric and corrected writes never store in the same cycle.
+* No write-back was requested in the cycle before. A write-back requested at a line's exit
+  in cycle 8 stores in its cycle 9 and takes that cycle's store, so the write accepted
+  two cycles earlier stays one cycle longer in the channel register and the one behind
+  it in the east register. Ready is low in cycle 9, so the two registers hold every
+  write in flight.
 
-The last condition costs one cycle of fabric acceptance for every such line, including one
-that then turns out stale and is not written back. Lines with errors only at the marked
-device, uncorrectable lines and lines whose corrected device has saturated cost nothing
-(section Budgets).
+A write-back therefore costs one cycle of fabric acceptance, and a line that is not written
+back costs none, whether it is clean, uncorrectable, stale or has errors only at a marked or
+saturated device (section Budgets). A write accepted in cycle t is stored in cycle t+2, or
+one cycle later for each write-back stored in the cycles between.
 
 Corrected write
 ---------------
@@ -904,7 +904,8 @@ Budgets
      - 10, the same way
    * - throughput
      - one line per cycle each way
-     - 1,000 read and 999 written lines per 1,000 cycles, testbench run ``workload``
+     - 1,000 read and 1,000 written lines per 1,000 cycles (763 of them accepted from the
+       fabric), testbench run ``workload``
    * - setup
      - 889 ps less 27 ps uncertainty and 5% OCV, at SS 0.63 V 100 C
      - met at placement with ideal clocks, worst slack +14.0 ps (``place-06``)
@@ -933,12 +934,9 @@ The workload run measures three rates over a steady window of 2,000 cycles.
 mixes clean lines, single-device errors, uncorrectable lines and marked devices in both
 directions at full rate.
 
-A fabric write is refused for one cycle for every line that can be written back (section
-Write paths). In that cycle the corrected line takes the bank instead, so the codec still
-stores and writes one line per cycle on DFI. Clean lines, lines with errors only at the
-marked device and uncorrectable lines cost no fabric cycle. The write throughput is
-therefore counted on DFI, and the fabric's acceptance rate is reported beside it (745 lines
-per 1,000 cycles in the workload run, the rest of the DFI writes being write-backs). A
-line that holds ``fab_wr_ready`` low and then turns out stale leaves a DFI cycle unused,
-which can account for the one line short of 1,000. A hard-failed device that is not yet marked can make every line a write-back candidate, and
-fabric writes then wait until the device is marked or its count saturates.
+A fabric write is refused for one cycle for every line that is written back (section
+Write paths). In that cycle the corrected line takes the store instead, so the codec still
+stores and writes one line per cycle on DFI. The write throughput is therefore counted on
+DFI, and the fabric's acceptance rate is reported beside it, the rest of the DFI writes
+being write-backs. A hard-failed device that is not yet marked can make every line a
+write-back, and fabric writes then wait until the device is marked or its count saturates.

@@ -99,6 +99,7 @@ module dddc_tb;
     logic [7:0] tag;
     logic [511:0] data;
     int not_before;
+    int last_offer;
   } write_request_t;
 
   typedef struct packed {
@@ -1223,8 +1224,13 @@ module dddc_tb;
       request.tag = 8'($urandom);
       request.data = random_data();
       request.not_before = 0;
+      request.last_offer = -1;
       write_queue.push_back(request);
     end
+
+    // a write with a last cycle is withdrawn when it was not accepted by then
+    while (write_queue.size() > 0 && write_queue[0].last_offer >= 0 && write_queue[0].last_offer < cycle)
+      void'(write_queue.pop_front());
     if (write_queue.size() > 0 && write_queue[0].not_before <= cycle) begin
       next_fab_wr_valid = 1;
       next_fab_wr_addr = write_queue[0].addr;
@@ -1407,12 +1413,13 @@ module dddc_tb;
     read_queue.push_back(request);
   endfunction
 
-  function automatic void write_line(input logic [33:0] addr, input int not_before = 0);
+  function automatic void write_line(input logic [33:0] addr, input int not_before = 0, input int last_offer = -1);
     write_request_t request;
     request.addr = addr;
     request.tag = 8'($urandom);
     request.data = random_data();
     request.not_before = not_before;
+    request.last_offer = last_offer;
     write_queue.push_back(request);
   endfunction
 

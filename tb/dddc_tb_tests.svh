@@ -880,6 +880,93 @@
     ready_log_start = -1;
   endtask
 
+  // Lines that can be written back, 16 cycles apart, with a fabric write offered in every cycle and
+  // withdrawn when refused. Some lines turn stale by a write to the line in the cycle given (cycle 0
+  // being the DFI cycle), up to the exit in cycle 8. Only a write-back that is stored costs a fabric
+  // cycle, so a stale line leaves fab_wr_ready high throughout.
+  task automatic stale_cost_case();
+    int offsets [6];
+    logic [33:0] lines [12];
+    int dfi [12];
+    int first_read, first_write, start, stop, low, stored, accepted;
+    logic [31:0] queued_before, dropped_before, cancelled_before, queued, dropped, cancelled;
+    string name;
+    offsets = '{-100, -4, 2, 6, 7, 8};
+    name = "fabric write cost of stale lines";
+    drain();
+    apb_read(REG_WB_COUNT, queued_before);
+    apb_read(REG_WB_DROP_COUNT, dropped_before);
+    apb_read(REG_CANCEL_COUNT, cancelled_before);
+    first_read = read_count;
+    first_write = write_count;
+    start = cycle + 30;
+    for (int k = 0; k < 12; k++) begin
+      lines[k] = fresh_line(93);
+      dfi[k] = start + 8 + 16 * k;
+      if (device_events[93][k] >= 6) fail($sformatf("%s: device %0d of rank and bank 93 is close to saturation", name, k));
+      read_line(lines[k], device_error(k % 2, k, random_symbol()), dfi[k] - 8, 0, 8);
+    end
+    stop = dfi[11] + 16;
+
+    // one write offered per cycle, the stale writes in their planned cycles
+    for (int c = start; c <= stop; c++) begin
+      logic [33:0] addr;
+      addr = fresh_line();
+      for (int k = 0; k < 12; k++) if (offsets[k % 6] > -100 && c == dfi[k] + offsets[k % 6]) addr = lines[k];
+      write_line(addr, c, c);
+    end
+    for (int k = 0; k < READY_LOG; k++) ready_log[k] = 0;
+    ready_log_start = start;
+    drain();
+
+    low = 0;
+    for (int c = start; c <= stop; c++) if (!ready_log[c - start]) low++;
+    accepted = write_count - first_write;
+    stored = 0;
+    for (int k = 0; k < 12; k++) begin
+      int i, w;
+      string line_name;
+      i = (first_read + k) % READ_RING;
+      line_name = offsets[k % 6] > -100 ? $sformatf("%s: line %0d, stale by a write in its cycle %0d", name, k, offsets[k % 6])
+                                        : $sformatf("%s: line %0d, not stale", name, k);
+      if (reads[i].addr != lines[k] || reads[i].dfi != dfi[k] || reads[i].result.status != 2'd1 || reads[i].mark_valid ||
+          reads[i].saturated != '0) begin
+        fail($sformatf("%s: DFI data in cycle %0d, planned %0d, status %0d", line_name, reads[i].dfi, dfi[k],
+                       reads[i].result.status));
+        continue;
+      end
+      if (reads[i].wb_seen) stored++;
+      if (offsets[k % 6] == -100) begin
+        if (!reads[i].wb_seen) fail($sformatf("%s: no write-back", line_name));
+        continue;
+      end
+      w = write_of(lines[k]);
+      if (w < 0 || write_accept[w % WRITE_RING] != dfi[k] + offsets[k % 6]) begin
+        fail($sformatf("%s: the write to the line was not accepted in that cycle (fab_wr_ready %0d)", line_name,
+                       ready_log[dfi[k] + offsets[k % 6] - start]));
+        continue;
+      end
+      if (reads[i].wb_seen) fail($sformatf("%s: written back", line_name));
+      for (int c = dfi[k]; c <= dfi[k] + 12; c++)
+        if (!ready_log[c - start]) fail($sformatf("%s: fab_wr_ready low in its cycle %0d", line_name, c - dfi[k]));
+    end
+
+    apb_read(REG_WB_COUNT, queued);
+    apb_read(REG_WB_DROP_COUNT, dropped);
+    apb_read(REG_CANCEL_COUNT, cancelled);
+    note($sformatf("%s: fab_wr_ready low in %0d of %0d cycles, %0d writes accepted, %0d write-backs announced, WB_COUNT rose by %0d",
+                   name, low, stop - start + 1, accepted, stored, queued - queued_before));
+    if (dropped != dropped_before || cancelled != cancelled_before)
+      fail($sformatf("%s: WB_DROP_COUNT rose by %0d and CANCEL_COUNT by %0d", name, dropped - dropped_before,
+                     cancelled - cancelled_before));
+    if (low != stored || queued - queued_before != 32'(stored))
+      fail($sformatf("%s: fab_wr_ready low in %0d cycles, %0d write-backs stored (WB_COUNT rose by %0d)", name, low, stored,
+                     queued - queued_before));
+    if (accepted + low != stop - start + 1)
+      fail($sformatf("%s: %0d of %0d offered writes accepted", name, accepted, stop - start + 1));
+    ready_log_start = -1;
+  endtask
+
   function automatic logic [575:0] two_devices_in(input int codeword);
     int first, second;
     first = $urandom_range(0, 35);
@@ -929,6 +1016,7 @@
     set_mark(91, 1, 14);
     set_mark(92, 0, 0, saturated_entry(0, 27));
     for (int kind = 0; kind < 5; kind++) ready_cost_case(kind);
+    stale_cost_case();
   endtask
 
   // clk domain reset

@@ -9,7 +9,6 @@ const
 
   -- phase 1 is the cycle after cmd_rd, DFI data come in phase 8 and the line exits in phase 16
   EXIT_PHASE: 16;
-  STALL_PHASE: 14;
   REACTION_CYCLES: 2;
 
   FIX_EXIT_RAW_COMPARE: true;
@@ -421,7 +420,8 @@ begin
   for r: recent_t do
     if recent[r].valid then recent_count := recent_count + 1; end;
   end;
-  stall := exists e: entry_t do tracker[e].valid & tracker[e].phase = STALL_PHASE end;
+  -- a write-back stores in the next cycle and takes its store cycle from the fabric
+  stall := writeback;
   ready := !stall & free_demand >= 1 + (demand_valid ? 1 : 0) + (accept ? 1 : 0);
   if FIX_RECENT_ROOM then
     ready := ready & recent_count + (accept ? 1 : 0) + 1 <= RECENT_ENTRIES;

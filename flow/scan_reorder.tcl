@@ -45,6 +45,8 @@ proc scan_output {inst} {
   return $net
 }
 
+set keep_order [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""}]
+set chain_names {}
 set reordered 0
 for {set k 0} {$k < 32} {incr k} {
   set head [[$block findBTerm "scan_in\[$k\]"] getNet]
@@ -65,6 +67,13 @@ for {set k 0} {$k < 32} {incr k} {
   set port_driver [$port_net getFirstOutput]
   if {$port_driver ne "NULL" && [string match output* [[$port_driver getInst] getName]]} {
     set tail_buffer [[$port_driver getInst] findITerm A]
+  }
+
+  # the second outline keeps the order that it was given
+  if {$keep_order} {
+    lappend chain_names [lmap inst $chain {$inst getName}]
+    puts "scan chain $k: [llength $chain] flops, order kept"
+    continue
   }
 
   # leaves in the order of first use
@@ -95,8 +104,18 @@ for {set k 0} {$k < 32} {incr k} {
     $port connect $previous
   }
   incr reordered [llength $chain]
+  lappend chain_names [lmap inst $chain {$inst getName}]
   puts "scan chain $k: [llength $chain] flops on [dict size $order] leaves"
 }
+
+# the chains as stitched, for the scan checks and for the second outline
+set file [open $::env(OUT).chains w]
+set k 0
+foreach names $chain_names {
+  puts $file "chain $k: $names"
+  incr k
+}
+close $file
 
 # buffers and nets that only served the old order
 for {set pass 0} {$pass < 4} {incr pass} {

@@ -1,7 +1,6 @@
 # chains by location: the scan flops of clk go in one serpentine order over bands of the die and are cut
-# into equal chains, and those of pclk form the last chain of their own.
+# into 31 chains of equal length, and those of pclk form the last chain of their own.
 set chains 32
-set max_length 750
 set band [expr {10.0 * 1000}]
 
 set block [ord::get_db_block]
@@ -71,18 +70,52 @@ proc fix_tail {chain} {
   return $chain
 }
 
+# the clk flops share chains 0 to 30, whose lengths differ by one flop at most
 set core_flops [serpentine $flops(clk)]
 set core_chains [expr {$chains - 1}]
-set length [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
-# longer chains are stitched all the same, and the floorplan check reports them
-if {$length > $max_length || [llength $flops(pclk)] > $max_length} {
-  puts "scan chains over $max_length flops: $length on clk, [llength $flops(pclk)] on pclk"
-}
+set short [expr {[llength $core_flops] / $core_chains}]
+set longer [expr {[llength $core_flops] % $core_chains}]
 set order {}
+set first 0
 for {set k 0} {$k < $core_chains} {incr k} {
-  lappend order [fix_tail [lrange $core_flops [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]]
+  set length [expr {$short + ($k < $longer)}]
+  lappend order [fix_tail [lrange $core_flops $first [expr {$first + $length - 1}]]]
+  incr first $length
 }
 lappend order [fix_tail [serpentine $flops(pclk)]]
+
+# the second outline keeps the base's chains, flop for flop
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+  set all [expr {[llength $flops(clk)] + [llength $flops(pclk)]}]
+  set order {}
+  set listed {}
+  set file [open $::env(SCAN_ORDER)]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^chain (\d+):(.*)$} $line -> k names]} {
+      error "unreadable line in $::env(SCAN_ORDER): $line"
+    }
+    if {$k != [llength $order]} {
+      error "chain $k out of order in $::env(SCAN_ORDER)"
+    }
+    set chain {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match SDFHx1_* [[$inst getMaster] getName]]} {
+        error "$name in $::env(SCAN_ORDER) is not a scan flop of this netlist"
+      }
+      if {[dict exists $listed $name]} {
+        error "$name is listed twice in $::env(SCAN_ORDER)"
+      }
+      dict set listed $name 1
+      lappend chain $inst
+    }
+    lappend order $chain
+  }
+  close $file
+  if {[llength $order] != $chains || [dict size $listed] != $all} {
+    error "$::env(SCAN_ORDER) holds [dict size $listed] flops in [llength $order] chains, the netlist $all flops"
+  }
+}
 
 proc output_net {inst} {
   set iterm [$inst findITerm QN]

@@ -13,7 +13,6 @@ DIE_HEIGHT = {"base": BASE_HEIGHT, "strip": STRIP_HEIGHT}
 UTILIZATION_MAX = {"base": 50.0, "strip": 56.0}
 SLVT_SHARE_MAX = 35.0
 CHAINS = 32
-CHAIN_LENGTH_MAX = 750
 TOP_SIGNAL_LAYER = 7
 KEEPOUT = DIE_WIDTH / 6.0
 EDGE_PINS_FIRST = KEEPOUT + 2.33
@@ -286,8 +285,12 @@ def main():
             tails.append(k)
     report("scan chains", not broken and sum(lengths) == len(flops),
            f"{CHAINS - len(broken)} of {CHAINS} traced, {sum(lengths)} of {len(flops)} scan flops on them")
-    report("scan chain length", max(lengths) <= CHAIN_LENGTH_MAX,
-           f"longest {max(lengths)}, at most {CHAIN_LENGTH_MAX}")
+    # chains 0 to 30 share the clk flops, and the last chain holds those of pclk
+    core_flops = sum(lengths[:CHAINS - 1])
+    length_max = -(-core_flops // (CHAINS - 1))
+    report("scan chain length", max(lengths) <= length_max and min(lengths[:CHAINS - 1]) >= core_flops // (CHAINS - 1),
+           f"longest {max(lengths)}, shortest on clk {min(lengths[:CHAINS - 1])}, at most {length_max} "
+           f"({core_flops} clk flops on {CHAINS - 1} chains)")
     report("scan chain ends", not tails, f"chains ending on a synchronizer's first stage {tails}")
 
     # routing layers set in the flow

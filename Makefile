@@ -2,6 +2,9 @@ include flow/config.mk
 include tools/tools.mk
 -include model/model.mk
 
+# read the design's file list once
+RTL_FILES := $(RTL_FILES)
+
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SNAPSHOT = $(SYNTH_DIR)/sources
@@ -19,7 +22,74 @@ VIEW_CORNERS = SS TT FF
 
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place cts grt route final picture views bench equivalence early check check-bad-case ci signoff signoff-run check-final clean
+# stage inputs
+# A stage reruns when the content of one of its files or the value of one of its settings changes, not
+# when a file's date does. The files must exist before make starts, such as sources or what a run of the
+# other outline wrote; a file that a stage of this run writes is an ordinary prerequisite instead.
+synth_files = $(RTL_FILES) flow/cells/dddc_clock_gate.v $(FUNC_SDC) $(SYNTH_SCRIPT)
+synth_settings = DESIGN RTL_FILES THREADS SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SYNTHESIS run_synthesis
+
+layout_settings = DESIGN VARIANT THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE \
+  run_layout
+
+floorplan_files = flow/read_design.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl \
+  $(FUNC_SDC)
+floorplan_settings = $(layout_settings)
+
+place_files = flow/read_design.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(FUNC_SDC)
+place_settings = $(layout_settings)
+
+cts_files = flow/read_corners.tcl flow/cts.tcl flow/scan_reorder.tcl flow/checks.tcl $(FUNC_SDC)
+cts_settings = $(layout_settings)
+
+scan_hold_files = flow/read_corners.tcl flow/scan_hold.tcl flow/checks.tcl $(SHIFT_SDC)
+scan_hold_settings = $(layout_settings)
+
+global_route_files = flow/read_corners.tcl flow/global_route.tcl flow/checks.tcl $(FUNC_SDC)
+global_route_settings = $(layout_settings)
+
+route_files = flow/read_corners.tcl flow/detail_route.tcl flow/checks.tcl $(FUNC_SDC) $(ROUTE_REPAIR_HOOK)
+route_settings = $(layout_settings)
+
+final_files = flow/read_corners.tcl flow/final.tcl flow/checks.tcl $(FUNC_SDC)
+final_settings = $(layout_settings)
+
+gds_files = scripts/def_to_gds.py
+gds_settings = TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS PYTHON_EXE
+
+picture_files = scripts/layout_image.tcl
+picture_settings = VARIANT
+
+views_files = flow/views.tcl $(FUNC_SDC)
+views_settings = $(layout_settings) VIEW_CORNERS corner_libs MACRO_LIBS
+
+# stamps, rewritten by scripts/stamp.py only when a stage's inputs change
+STAGES = synth floorplan place cts scan_hold global_route route final gds picture views
+STAMP_MANIFEST = $(RUN)/stamps.manifest
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+stamp_folder = $(if $(filter synth,$(1)),$(SYNTH_DIR),$(RUN))
+real_stamp = $(call stamp_folder,$(1))/$(1).stamp
+stamp = $(call stamp_folder,$(1))/$(if $(DRY_RUN),dry_run/)$(1).stamp
+
+define newline
+
+
+endef
+stage_record = stamp $(call real_stamp,$(stage))$(newline)$(foreach path,$($(stage)_files),file $(path)$(newline))$(foreach \
+  name,$($(stage)_settings),setting $(name) = $(subst $(newline), ,$($(name)))$(newline))
+
+$(shell mkdir -p $(RUN) $(SYNTH_DIR))
+$(file >$(STAMP_MANIFEST),$(foreach stage,$(STAGES),$(stage_record)))
+stamp_output := $(shell python3 scripts/stamp.py $(if $(DRY_RUN),--dry-run) $(STAMP_MANIFEST))
+ifneq ($(.SHELLSTATUS),0)
+$(error the stages' input stamps could not be written: $(stamp_output))
+endif
+
+# after a clean in the same call the stamps are gone, and their stages run
+$(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
+
+.PHONY: synth floorplan place cts grt route final picture views bench equivalence early check check-bad-case ci ci-flow \
+  signoff signoff-run check-final clean
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN).odb
@@ -32,7 +102,7 @@ picture: $(PICTURE)
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # synthesis reads a copy of the sources, which the equivalence check then proves against
-$(NETLIST): $(RTL_FILES) flow/cells/dddc_clock_gate.v $(FUNC_SDC) $(SYNTH_SCRIPT) flow/config.mk tools/tools.mk
+$(NETLIST): $(call stamp,synth) | $(synth_files)
 	rm -rf $(SNAPSHOT)
 	mkdir -p $(SNAPSHOT)
 	tar cf - $(RTL_FILES) | tar xf - -C $(SNAPSHOT)
@@ -40,41 +110,40 @@ $(NETLIST): $(RTL_FILES) flow/cells/dddc_clock_gate.v $(FUNC_SDC) $(SYNTH_SCRIPT
 	python3 scripts/cell_counts.py $(NETLIST) > $(SYNTH_DIR)/cells_by_unit.tsv
 	cat $(SYNTH_DIR)/cells_by_unit.tsv
 
-$(FLOORPLAN).odb: $(NETLIST) flow/read_design.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/checks.tcl
+$(FLOORPLAN).odb: $(NETLIST) $(call stamp,floorplan) | $(floorplan_files)
 	mkdir -p $(RUN)
 	NETLIST=$(NETLIST) OUT=$(FLOORPLAN) $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN))
 
-$(PLACE).odb: $(FLOORPLAN).odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+$(PLACE).odb: $(FLOORPLAN).odb $(call stamp,place) | $(place_files)
 	IN=$(FLOORPLAN) OUT=$(PLACE) $(call run_layout,flow/place.tcl,$(PLACE))
 
-$(CTS).odb: $(PLACE).odb flow/cts.tcl flow/scan_reorder.tcl flow/read_corners.tcl flow/checks.tcl
+$(CTS).odb: $(PLACE).odb $(call stamp,cts) | $(cts_files)
 	IN=$(PLACE) OUT=$(CTS) $(call run_layout,flow/cts.tcl,$(CTS))
 
-$(SCAN_HOLD).odb: $(CTS).odb flow/scan_hold.tcl flow/read_corners.tcl flow/checks.tcl
+$(SCAN_HOLD).odb: $(CTS).odb $(call stamp,scan_hold) | $(scan_hold_files)
 	IN=$(CTS) OUT=$(SCAN_HOLD) $(call run_layout,flow/scan_hold.tcl,$(SCAN_HOLD))
 
-$(GLOBAL_ROUTE).odb: $(SCAN_HOLD).odb flow/global_route.tcl flow/read_corners.tcl flow/checks.tcl
+$(GLOBAL_ROUTE).odb: $(SCAN_HOLD).odb $(call stamp,global_route) | $(global_route_files)
 	IN=$(SCAN_HOLD) OUT=$(GLOBAL_ROUTE) $(call run_layout,flow/global_route.tcl,$(GLOBAL_ROUTE))
 
-$(ROUTE).odb: $(GLOBAL_ROUTE).odb flow/detail_route.tcl flow/read_corners.tcl flow/checks.tcl $(ROUTE_REPAIR_HOOK)
+$(ROUTE).odb: $(GLOBAL_ROUTE).odb $(call stamp,route) | $(route_files)
 	IN=$(GLOBAL_ROUTE) OUT=$(ROUTE) $(call run_layout,flow/detail_route.tcl,$(ROUTE))
 
-$(FINAL).def: $(ROUTE).odb flow/final.tcl flow/read_corners.tcl flow/checks.tcl
+$(FINAL).def: $(ROUTE).odb $(call stamp,final) | $(final_files)
 	IN=$(ROUTE) OUT=$(FINAL) $(call run_layout,flow/final.tcl,$(FINAL))
 
 # the cells' layouts merged into the routed DEF; the srams have no layout and stay as boxes
-$(FINAL).gds: $(FINAL).def scripts/def_to_gds.py
+$(FINAL).gds: $(FINAL).def $(call stamp,gds) | $(gds_files)
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(CELL_GDS) --allow-empty 'fakeram.*' -o $@
 
-$(PICTURE): $(FINAL).def scripts/layout_image.tcl
+$(PICTURE): $(FINAL).def $(call stamp,picture) | $(picture_files)
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$@ openroad -no_init -no_splash -exit scripts/layout_image.tcl \
 	  > $(RUN)/picture.log 2>&1
 
 # hand-off views for integration: abstract LEF, netlist, SDC, and Liberty and SPEF at each corner
-$(VIEWS)_%.lib: $(FINAL).def flow/views.tcl
+$(VIEWS)_%.lib: $(FINAL).def $(call stamp,views) | $(views_files)
 	mkdir -p $(dir $(VIEWS))
 	IN=$(FINAL) OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" \
 	  $(call run_layout,flow/views.tcl,$(VIEWS)_$*)

@@ -19,6 +19,10 @@ FINAL = $(RUN)/6_final
 PICTURE = doc/images/$(DESIGN)_$(VARIANT).png
 VIEWS = $(RUN)/views/$(DESIGN)
 VIEW_CORNERS = SS TT FF
+OUTLINES = base strip
+SIGNOFF_CONFIG_base = signoff/dddc.toml
+SIGNOFF_CONFIG_strip = signoff/dddc_strip.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 
 export FUNC_SDC SHIFT_SDC
 
@@ -89,7 +93,7 @@ endif
 $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
 .PHONY: synth floorplan place cts grt route final picture views bench equivalence early check check-bad-case ci ci-flow \
-  signoff signoff-run check-final clean
+  signoff signoff-outline signoff-run check-final clean
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN).odb
@@ -153,7 +157,7 @@ equivalence: $(PLACE).odb
 	for file in $(RTL_FILES); do cmp $$file $(SNAPSHOT)/$$file || exit 1; done
 
 early: $(PLACE).odb
-	signoff run signoff/dddc.toml -D variant=$(VARIANT) -D build=$(BUILD) --early $(PLACE).def
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --early $(PLACE).def
 
 check: $(PLACE).odb
 	python3 scripts/check_floorplan.py --def $(PLACE).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)
@@ -181,13 +185,21 @@ ci-flow:
 	$(MAKE) -k -j 2 equivalence early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad || status=1; \
 	exit $$status
 
-# the whole sign-off of the base outline from its own build, then the project's own checks on the final
-# layout and netlist; every one runs, and any one fails the target
-signoff: $(FINAL).gds $(PICTURE)
+# Both outlines are laid out from the one netlist and signed off one after the other, because a whole
+# sign-off run takes up to 36 GB. Every outline and every check runs, and any one failing fails the target.
+signoff: $(NETLIST)
+	status=0; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) -k signoff-outline VARIANT=$$outline || status=1; \
+	done; \
+	exit $$status
+
+# the whole sign-off of one outline, then the project's own checks on its final layout and netlist
+signoff-outline: $(FINAL).gds $(PICTURE)
 	$(MAKE) -k signoff-run check-final fourstate scan-shift SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(CTS).log
 
 signoff-run:
-	signoff run signoff/dddc.toml -D variant=$(VARIANT) -D build=$(BUILD)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --record
 
 check-final: $(FINAL).def
 	python3 scripts/check_floorplan.py --def $(FINAL).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)

@@ -1,4 +1,4 @@
-CHECKS = build/checks
+CHECKS = $(RUN)/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(wildcard tb/models/*.sv)
 

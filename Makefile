@@ -17,6 +17,7 @@ GLOBAL_ROUTE = $(RUN)/5_1_grt
 ROUTE = $(RUN)/5_2_route
 FINAL = $(RUN)/6_final
 PICTURE = doc/images/$(DESIGN)_$(VARIANT).png
+CONGESTION_PICTURE = runs/images/$(DESIGN)_$(VARIANT)_congestion.png
 VIEWS = $(RUN)/views/$(DESIGN)
 VIEW_CORNERS = SS TT FF
 OUTLINES = base strip
@@ -41,7 +42,16 @@ floorplan_files = flow/read_design.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn
 floorplan_settings = $(layout_settings)
 
 place_files = flow/read_design.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(FUNC_SDC)
-place_settings = $(layout_settings)
+place_settings = $(layout_settings) SCAN_ORDER
+
+# the second outline keeps the base's scan chains, flop for flop
+ifeq ($(VARIANT),strip)
+SCAN_ORDER = $(BUILD)/base/4_cts.chains
+place_files += $(SCAN_ORDER)
+else
+SCAN_ORDER =
+endif
+export SCAN_ORDER
 
 cts_files = flow/read_corners.tcl flow/cts.tcl flow/scan_reorder.tcl flow/checks.tcl $(FUNC_SDC)
 cts_settings = $(layout_settings)
@@ -64,11 +74,14 @@ gds_settings = TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS PYTHON_EXE
 picture_files = scripts/layout_image.tcl
 picture_settings = VARIANT
 
+congestion_files = scripts/congestion_data.tcl scripts/congestion_image.tcl
+congestion_settings = VARIANT
+
 views_files = flow/views.tcl $(FUNC_SDC)
 views_settings = $(layout_settings) VIEW_CORNERS corner_libs MACRO_LIBS
 
 # stamps, rewritten by scripts/stamp.py only when a stage's inputs change
-STAGES = synth floorplan place cts scan_hold global_route route final gds picture views
+STAGES = synth floorplan place cts scan_hold global_route route final gds picture congestion views
 STAMP_MANIFEST = $(RUN)/stamps.manifest
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 stamp_folder = $(if $(filter synth,$(1)),$(SYNTH_DIR),$(RUN))
@@ -92,7 +105,8 @@ endif
 # after a clean in the same call the stamps are gone, and their stages run
 $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
-.PHONY: synth floorplan place cts grt route final picture views bench equivalence early check check-bad-case ci ci-flow \
+.PHONY: synth floorplan place cts grt route final picture congestion-picture views pin-compare pin-compare-bad pin-tables \
+  chain-order netlist-equivalence netlist-equivalence-bad bench equivalence early check check-bad-case ci ci-flow \
   signoff signoff-outline signoff-run check-final clean
 
 synth: $(NETLIST)
@@ -103,6 +117,7 @@ grt: $(GLOBAL_ROUTE).odb
 route: $(ROUTE).odb
 final: $(FINAL).gds
 picture: $(PICTURE)
+congestion-picture: $(CONGESTION_PICTURE)
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # synthesis reads a copy of the sources, which the equivalence check then proves against
@@ -141,10 +156,22 @@ $(FINAL).gds: $(FINAL).def $(call stamp,gds) | $(gds_files)
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(CELL_GDS) --allow-empty 'fakeram.*' -o $@
 
+# pictures: the viewer saves full colour, and a palette without dithering keeps the files small
 $(PICTURE): $(FINAL).def $(call stamp,picture) | $(picture_files)
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$@ openroad -no_init -no_splash -exit scripts/layout_image.tcl \
-	  > $(RUN)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(RUN)/picture.png \
+	  openroad -gui -no_init -no_splash -exit scripts/layout_image.tcl > $(RUN)/picture.log 2>&1
+	magick $(RUN)/picture.png -dither None -colors 24 -strip PNG8:$@
+
+# the viewer can't read the router's database, so the router hands over a DEF and the gcell usage
+$(GLOBAL_ROUTE).gcells.tsv: $(GLOBAL_ROUTE).odb $(call stamp,congestion) | $(congestion_files)
+	IN=$(GLOBAL_ROUTE) OUT=$(GLOBAL_ROUTE) $(call run_layout,scripts/congestion_data.tcl,$(GLOBAL_ROUTE).gcells)
+
+$(CONGESTION_PICTURE): $(GLOBAL_ROUTE).gcells.tsv
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$(GLOBAL_ROUTE).def GCELLS=$(GLOBAL_ROUTE).gcells.tsv IMAGE=$(RUN)/congestion.png \
+	  openroad -gui -no_init -no_splash -exit scripts/congestion_image.tcl > $(RUN)/congestion.log 2>&1
+	magick $(RUN)/congestion.png -dither None -colors 32 -strip PNG8:$@
 
 # hand-off views for integration: abstract LEF, netlist, SDC, and Liberty and SPEF at each corner
 $(VIEWS)_%.lib: $(FINAL).def $(call stamp,views) | $(views_files)
@@ -182,7 +209,10 @@ ci:
 ci-flow:
 	status=0; \
 	$(MAKE) place || status=1; \
-	$(MAKE) -k -j 2 equivalence early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad || status=1; \
+	$(MAKE) -k -j 2 equivalence early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
+	  pin-compare-bad || status=1; \
+	$(MAKE) floorplan VARIANT=strip || status=1; \
+	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def || status=1; \
 	exit $$status
 
 # Both outlines are laid out from the one netlist and signed off one after the other, because a whole
@@ -194,9 +224,51 @@ signoff: $(NETLIST)
 	done; \
 	exit $$status
 
-# the whole sign-off of one outline, then the project's own checks on its final layout and netlist
-signoff-outline: $(FINAL).gds $(PICTURE)
-	$(MAKE) -k signoff-run check-final fourstate scan-shift SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(CTS).log
+# the whole sign-off of one outline, then the project's own checks on its final layout and netlist; the
+# second outline is also held to the base's pins and chains
+signoff-outline: $(FINAL).gds $(PICTURE) $(CONGESTION_PICTURE)
+	$(MAKE) -k signoff-run check-final fourstate scan-shift \
+	  $(if $(filter strip,$(VARIANT)),pin-compare chain-order netlist-equivalence netlist-equivalence-bad) \
+	  SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(CTS).log
+
+# pins of the two outlines' final layouts, by edge
+PIN_BASE ?= $(BUILD)/base/6_final.def
+PIN_STRIP ?= $(BUILD)/strip/6_final.def
+
+pin-compare:
+	mkdir -p $(BUILD)
+	python3 -B scripts/compare_pins.py $(PIN_BASE) $(PIN_STRIP) > $(BUILD)/pin_compare.txt; status=$$?; \
+	  cat $(BUILD)/pin_compare.txt; exit $$status
+
+# the comparison must refuse the second outline with dfi_rddata[100] moved 0.5 um north, on that rule alone
+pin-compare-bad: $(BUILD)/base/2_floorplan.odb
+	mkdir -p $(BUILD)
+	! python3 -B scripts/compare_pins.py $(BUILD)/base/2_floorplan.def tests/cases/pins_strip_moved.def \
+	  > $(BUILD)/pin_compare_bad.txt
+	grep -q '^FAIL  west, east and south unchanged: 1 of .*; dfi_rddata\[100\] M4 (0.042, 192.012) -> M4 (0.042, 192.512)$$' \
+	  $(BUILD)/pin_compare_bad.txt
+	test "$$(grep -c '^FAIL' $(BUILD)/pin_compare_bad.txt)" -eq 1
+
+pin-tables:
+	python3 -B scripts/pin_table.py $(PIN_BASE) $(PIN_STRIP) -o doc/pins.rst
+
+# the second outline's routed netlist against the base's, register by register with scan_en low
+netlist-equivalence:
+	$(call run_netlist_equivalence,$(BUILD)/base/6_final.v,$(FINAL).v,$(RUN)/netlist_equivalence)
+
+# the proof must refuse the second outline's netlist with its first AND2x2 turned into an OR2x2
+netlist-equivalence-bad:
+	mkdir -p $(RUN)/netlist_equivalence_bad
+	awk '!done && /AND2x2_ASAP7_75t_L / { sub("AND2x2_ASAP7_75t_L", "OR2x2_ASAP7_75t_L"); done = 1 } { print }' \
+	  $(FINAL).v > $(RUN)/netlist_equivalence_bad/candidate.v
+	! $(call run_netlist_equivalence,$(BUILD)/base/6_final.v,$(RUN)/netlist_equivalence_bad/candidate.v,$(RUN)/netlist_equivalence_bad) \
+	  > $(RUN)/netlist_equivalence_bad.txt
+	grep -q 'NOT-EQUIVALENT (exit 1)' $(RUN)/netlist_equivalence_bad.txt
+
+# the second outline's chains, as stitched after its clock tree, are the base's
+chain-order:
+	cmp $(BUILD)/base/4_cts.chains $(CTS).chains
+	@echo "chain order: the chains of $(VARIANT) equal the base's"
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --record

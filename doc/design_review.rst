@@ -4,9 +4,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work. Every finding is a
 fault shown by a concrete case, and every fix is part of the specification. A second
-reading of the fixed plan found six more cases, listed last. The last column names the
+reading of the fixed plan found six more cases, and a reading of the one change after the RTL freeze
+found four, listed last. The last column names the
 testbench run, protocol model or flow run that covers each row and its result. Bench runs
-are those of the top-level testbench on the RTL, and all eleven pass. Flow runs are listed
+are those of the top-level testbench on the RTL, and all twelve pass. Flow runs are listed
 in the run records, and the protocol models are described in the specification, section
 Ordering.
 
@@ -314,3 +315,57 @@ The Result column records whether each case held in the design as built.
        lookup at read issue through the tracker, and used by the write-back condition.
      - fixed
      - bench run ``inject``, a saturated device no longer written back, passes
+
+Change after the freeze
+=======================
+
+The write throughput goal failed in the whole sign-off run ``signoff-01`` (999 DFI writes per 1,000
+cycles). A line flagged in solve3 as a write-back candidate held ``fab_wr_ready`` low in its cycle 7
+and then turned stale at its exit, so its store cycle stayed empty. The write-back now takes the
+store cycle of the fabric write that would store in its cycle 9, and that write waits a cycle in the
+channel register. The cases below were worked through the changed pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 8 24 14 24
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Result
+     - Covered by
+   * - C1
+     - A line that can be written back turns stale, by its stale bit or by a demand write in
+       its exit cycle, after it has held a fabric write back. The store cycle is lost.
+     - serious
+     - Ready falls only in cycle 9 of a line whose write-back is requested at its exit.
+     - fixed
+     - bench run ``fullrate``, ten stale lines beside writes offered in every cycle, fails
+       on the frozen RTL and passes. Bench run ``workload``, 1,000 DFI writes per 1,000 cycles
+   * - C2
+     - Write-backs in consecutive cycles beside a full fabric stream. A third write would
+       arrive while the channel and east registers both hold one.
+     - serious
+     - Ready is low in every cycle in which a write-back stores, so no write is accepted
+       while the pipeline holds still.
+     - held
+     - RTL assertion that no write is accepted in a write-back's store cycle. Bench run
+       ``fullrate``, every read corrected beside full-rate writes, passes
+   * - C3
+     - With the order and ``cmd_wq`` empty, a write-back is announced in its store cycle,
+       in which no fabric write can be accepted. The cancel at the ``cmd_wq`` load (S2) can
+       then only meet a write-back that waits in the order.
+     - minor
+     - none needed. A demand write in cycle 10 follows the announced write-back and
+       overwrites it in memory.
+     - held
+     - bench run ``hazards``, demand writes in cycles 6, 7, 8 and 10 and the cancel at a
+       held ``cmd_wq`` load, passes
+   * - C4
+     - A write-back requested but dropped for want of a corrected slot still holds ready
+       low for a cycle.
+     - minor
+     - none. The cycle is not used, and the drop is counted and logged.
+     - held
+     - not covered by a directed test

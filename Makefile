@@ -77,7 +77,7 @@ picture_settings = VARIANT
 congestion_files = scripts/congestion_data.tcl scripts/congestion_image.tcl
 congestion_settings = VARIANT
 
-views_files = flow/views.tcl $(FUNC_SDC)
+views_files = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 views_settings = $(layout_settings) VIEW_CORNERS corner_libs MACRO_LIBS
 
 # stamps, rewritten by scripts/stamp.py only when a stage's inputs change
@@ -107,7 +107,7 @@ $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
 .PHONY: synth floorplan place cts grt route final picture congestion-picture views pin-compare pin-compare-bad pin-tables \
   chain-order netlist-equivalence netlist-equivalence-bad bench equivalence early check check-bad-case ci ci-flow \
-  signoff signoff-outline signoff-run check-final clean
+  check-views check-views-bad top-read top-read-bad signoff signoff-outline signoff-run check-final clean
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN).odb
@@ -118,7 +118,7 @@ route: $(ROUTE).odb
 final: $(FINAL).gds
 picture: $(PICTURE)
 congestion-picture: $(CONGESTION_PICTURE)
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
+views: $(VIEWS).gds $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # synthesis reads a copy of the sources, which the equivalence check then proves against
 $(NETLIST): $(call stamp,synth) | $(synth_files)
@@ -179,6 +179,59 @@ $(VIEWS)_%.lib: $(FINAL).def $(call stamp,views) | $(views_files)
 	IN=$(FINAL) OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" \
 	  $(call run_layout,flow/views.tcl,$(VIEWS)_$*)
 
+# the slow session writes the tool's abstract, whose metal layers are then closed
+$(VIEWS).lef: $(VIEWS)_SS.lib scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $(VIEWS).abstract.lef -o $@
+
+$(VIEWS).gds: $(FINAL).gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# the views against the final layout and the outline's bump sources
+check-views: views
+	$(PYTHON_EXE) scripts/check_views.py --def $(FINAL).def --lef $(VIEWS).lef \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib) --sources $(SIGNOFF_CONFIG)
+
+# the check must refuse each fault of the small case, and pass the one clean view in it
+check-views-bad:
+	mkdir -p $(BUILD)
+	! $(PYTHON_EXE) scripts/check_views.py --def tests/cases/views_bad.def --lef tests/cases/views_bad.lef \
+	  --liberty tests/cases/views_bad_SS.lib tests/cases/views_bad_FF.lib --sources tests/cases/views_bad.toml \
+	  > $(BUILD)/check_views_bad.txt
+	for item in "lef size" "pin names" "pin shapes" obstructions "keep-out pins" "supply pins" "bump sources" \
+	  "liberty dddc_SS pins" "liberty corners"; do grep -q "^FAIL  $$item:" $(BUILD)/check_views_bad.txt || exit 1; done
+	grep -q "^PASS  liberty dddc_FF pins:" $(BUILD)/check_views_bad.txt
+
+# a top level that places the block from its abstract and times flops of its own against the block's
+# timing views, and again against the block's routed netlist and parasitics
+TOP = $(RUN)/top
+TOP_INPUTS = BLOCK=$(VIEWS) LAYOUT=$(TOP)/layout TOP_NETLIST=tests/cases/dddc_top.v TOP_SDC=tests/cases/dddc_top.sdc
+BOUNDARY_TOLERANCE = 10
+
+$(TOP)/layout.odb: $(VIEWS).lef $(VIEWS)_SS.lib flow/top_read.tcl tests/cases/dddc_top.v
+	mkdir -p $(TOP)
+	$(TOP_INPUTS) TOP_LIBS="$(SLOW_LIBS)" OUT=$(TOP)/layout $(call run_layout,flow/top_read.tcl,$(TOP)/layout)
+	test ! -s $(TOP)/layout.drc.rpt
+
+$(TOP)/liberty_%.tsv $(TOP)/flat_%.tsv: $(TOP)/layout.odb $(VIEWS)_%.lib flow/top_timing.tcl tests/cases/dddc_top.sdc
+	for view in liberty flat; do \
+	  $(TOP_INPUTS) TOP_VIEW=$$view TOP_CORNER=$* TOP_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" OUT=$(TOP)/$${view}_$* \
+	    $(call run_layout,flow/top_timing.tcl,$(TOP)/$${view}_$*) || exit 1; \
+	done
+
+top-read: $(TOP)/liberty_SS.tsv $(TOP)/liberty_FF.tsv scripts/compare_boundary.py
+	python3 scripts/compare_boundary.py --setup $(TOP)/liberty_SS.tsv $(TOP)/flat_SS.tsv \
+	  --hold $(TOP)/liberty_FF.tsv $(TOP)/flat_FF.tsv --tolerance $(BOUNDARY_TOLERANCE) > $(TOP)/boundary.txt; \
+	  status=$$?; cat $(TOP)/boundary.txt; exit $$status
+
+# the comparison must refuse a path 12 ps apart and a port that one table lacks
+top-read-bad:
+	mkdir -p $(BUILD)
+	! python3 scripts/compare_boundary.py --setup tests/cases/boundary_bad_liberty.tsv tests/cases/boundary_bad_flat.tsv \
+	  --hold tests/cases/boundary_bad_liberty.tsv tests/cases/boundary_bad_flat.tsv > $(BUILD)/top_read_bad.txt
+	grep -q "^fab_wr_addr\[0\] *setup .*FAIL$$" $(BUILD)/top_read_bad.txt
+	grep -q "^FAIL  setup: ports differ" $(BUILD)/top_read_bad.txt
+
 equivalence: $(PLACE).odb
 	STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(PLACE).v,$(RUN)/equivalence,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))
 	for file in $(RTL_FILES); do cmp $$file $(SNAPSHOT)/$$file || exit 1; done
@@ -210,7 +263,7 @@ ci-flow:
 	status=0; \
 	$(MAKE) place || status=1; \
 	$(MAKE) -k -j 2 equivalence early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
-	  pin-compare-bad || status=1; \
+	  pin-compare-bad check-views-bad top-read-bad || status=1; \
 	$(MAKE) floorplan VARIANT=strip || status=1; \
 	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def || status=1; \
 	exit $$status
@@ -227,7 +280,7 @@ signoff: $(NETLIST)
 # the whole sign-off of one outline, then the project's own checks on its final layout and netlist; the
 # second outline is also held to the base's pins and chains
 signoff-outline: $(FINAL).gds $(PICTURE) $(CONGESTION_PICTURE)
-	$(MAKE) -k signoff-run check-final fourstate scan-shift \
+	$(MAKE) -k signoff-run check-final fourstate scan-shift check-views top-read \
 	  $(if $(filter strip,$(VARIANT)),pin-compare chain-order netlist-equivalence netlist-equivalence-bad) \
 	  SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(CTS).log
 

@@ -533,8 +533,8 @@ The codec announces every stored write on ``cmd_wq``: the slot, the line address
 and whether it is a corrected write. Demand writes carry the fabric tag. A corrected write
 carries the tag of the read that found the error. Announcements follow the order in which
 the slots were written, oldest first, demand and corrected alike. A write-back stored in
-cycle 9 of its line is therefore announced ahead of a demand write accepted in cycle 8 of
-that line, which is stored in cycle 10. Once ``cmd_wq_valid`` is high, it stays high with
+cycle 9 of its line is therefore announced ahead of a fabric write accepted in cycle 7, which
+waits behind it and is stored in cycle 10. Once ``cmd_wq_valid`` is high, it stays high with
 the same content until the transfer, except for a reset. The scheduler may take it in the
 same cycle, since ``cmd_wq_ready`` enables the register directly.
 
@@ -617,8 +617,8 @@ resource. In it, t is the cycle in which a demand write is accepted on the fabri
        clean, and never written back.
    * - demand write accepted in cycle 8 of a line that is leaving correction
      - The line is stale and is not queued. Order would hold without this, because the
-       write-back would be stored and announced a cycle ahead of the demand write, which
-       then overwrites it.
+       write-back would be stored and announced ahead of the demand write, which then
+       overwrites it.
    * - two demand writes to one line
      - Announced in the order accepted.
    * - mark write and a lookup of the same entry

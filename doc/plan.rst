@@ -299,8 +299,9 @@ Fabric write
    * - t+3
      - earliest cycle with the write on ``cmd_wq``
 
-A fabric write goes to the bank that the DFI read does not use in cycle t+2, or with no DFI
-read to the bank with more free demand slots. ``fab_wr_ready`` is a register, set from the
+A fabric write goes to the bank that the DFI read does not use in its store cycle, or with no
+DFI read to the bank with more free demand slots. The bank is chosen in the cycle of the store,
+so a write that waits behind a write-back takes the bank that is free when it stores. ``fab_wr_ready`` is a register, set from the
 state of the cycle before. It is high only while all of the following hold.
 
 * The codec is open (out of reset and table clear).
@@ -318,7 +319,9 @@ state of the cycle before. It is high only while all of the following hold.
 A write-back therefore costs one cycle of fabric acceptance, and a line that is not written
 back costs none, whether it is clean, uncorrectable, stale or has errors only at a marked or
 saturated device (section Budgets). A write accepted in cycle t is stored in cycle t+2, or
-one cycle later for each write-back stored in the cycles between.
+one cycle later for each write-back stored in the cycles between. A write-back that is
+requested but dropped for want of a free corrected slot still costs the fabric cycle, and
+the waiting write stores in that cycle.
 
 Corrected write
 ---------------
@@ -457,8 +460,8 @@ section Scheduler assumptions.
    stale bit is set, if its address equals the registered address of a demand write
    accepted in cycle 7, or if it equals the port address of a demand write accepted in
    cycle 8. A stale line is returned and logged but never queued. Order does not depend
-   on the last compare. Without it the write-back is stored in cycle 9, a cycle ahead of
-   the demand write, and is announced and written first. The compare saves a write-back
+   on the last compare. Without it the write-back is stored in cycle 9, ahead of the
+   demand write, and is announced and written first. The compare saves a write-back
    that the demand write would overwrite at once.
 #. A demand write accepted in cycle t is in a recent-write set of 16 entries from cycle
    t+1 through cycle h+3, where h is the cycle of its ``cmd_wq`` handshake, and leaves it
@@ -496,11 +499,11 @@ memory, that no announced slot is freed or reused, and that every state can drai
      - Result
    * - messages
      - 2,541,464
-     - 135 s
+     - 126 s
      - no error
    * - pipeline
-     - 572,924
-     - 116 s
+     - 603,196
+     - 106 s
      - no error
 
 Each fix was then switched off alone.

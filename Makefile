@@ -107,7 +107,7 @@ $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
 .PHONY: synth floorplan place cts grt route final picture congestion-picture views pin-compare pin-compare-bad pin-tables \
   chain-order netlist-equivalence netlist-equivalence-bad bench equivalence early check check-bad-case ci ci-flow \
-  check-views check-views-bad top-read top-read-bad signoff signoff-outline signoff-run check-final clean
+  check-views check-views-bad top-read top-read-bad hold-buffers signoff signoff-outline signoff-run check-final clean
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN).odb
@@ -231,6 +231,10 @@ top-read-bad:
 	  --hold tests/cases/boundary_bad_liberty.tsv tests/cases/boundary_bad_flat.tsv > $(BUILD)/top_read_bad.txt
 	grep -q "^fab_wr_addr\[0\] *setup .*FAIL$$" $(BUILD)/top_read_bad.txt
 	grep -q "^FAIL  setup: ports differ" $(BUILD)/top_read_bad.txt
+
+# hold buffers by the stage that inserted them and by the endpoints that they pad
+hold-buffers: $(FINAL).def scripts/hold_buffers.tcl
+	RUN=$(RUN) OUT=$(RUN)/hold_buffers.tsv $(call run_layout,scripts/hold_buffers.tcl,$(RUN)/hold_buffers)
 
 equivalence: $(PLACE).odb
 	STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(PLACE).v,$(RUN)/equivalence,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))

@@ -327,8 +327,9 @@ chain-order:
 	cmp $(BUILD)/base/4_cts.chains $(CTS).chains
 	@echo "chain order: the chains of $(VARIANT) equal the base's"
 
+# RELEASE=1 holds each run to the release bars, with nothing open
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --record
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --record $(if $(RELEASE),--release)
 
 check-final: $(FINAL).def
 	python3 scripts/check_floorplan.py --def $(FINAL).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)

@@ -1,263 +1,471 @@
-==========================
+======================
 dddc integration notes
-==========================
+======================
 
 ``dddc`` is the double-device data correction codec of one lockstepped pair of 72-bit DDR4
-channels. The chip carries four instances, each placed between its PHY to the west, the
-fabric to the east and the memory scheduler to the north. The block is delivered in two
-outlines from one netlist. Neither outline has signed off yet, and no timing or IR figure
-below is measured.
+channels, one flat ASAP7 block with nine SRAM macros that runs at 1.125 GHz. The chip carries
+four instances. Each is placed with its PHY to the west, the fabric to the east and the memory
+scheduler to the north, and its APB, interrupt, clock, reset and test pins face south.
+Everything that can be seen at the ports is specified in the interface specification, and
+the floorplan is derived in the specification (dddc double-device data correction codec),
+section Floorplan. These notes give what the top needs to place, connect, time and power the
+block.
+
 
 Outlines
 ========
 
+The block is delivered in two outlines, the base outline of width to height 4 to 5 and a second
+revision with a lower north edge. Both are laid out from one synthesized netlist, so they have the
+same registers and the same 32 scan chains in the same order. Only the floorplan, placement,
+clock tree and routing are done again for the second revision, and its routed netlist differs
+from the base's in clock tree, hold and repair buffers and in cell sizes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 32 34 34
 
    * - Item
      - Base outline
-     - Second outline
-   * - size
+     - Second revision
+   * - die
      - 220 x 275 um
      - 220 x 261.25 um
+   * - die area
+     - 60,500 um2
+     - 57,475 um2
    * - north edge
      - y = 275 um
-     - y = 261.25 um, 13.75 um lower
+     - y = 261.25 um, 13.75 um (5% of the height) lower
    * - keep-out
-     - x 0 to 36.67, y 0 to 36.67 um
+     - 36.67 um square at the south-west corner
      - the same
-   * - west, east and south pins
-     - as placed
-     - identical positions and layers
-   * - north pins
-     - on the north edge
-     - same order and x, on the new north edge
+   * - build
+     - ``VARIANT=base``
+     - ``VARIANT=strip``
 
-The second outline exists because the scheduler to the north grew, and its floorplan
-still awaits approval. The chip uses one of the two. The strip from y = 259 um to the top
-carries no west or east pins in either outline, so the neighbours' pins line up with both.
-The pin comparison between the outlines is part of the hand-off.
-
-Keep-out
---------
-
-The square at the south-west corner, 36.67 um on a side (one sixth of the width), is
-reserved for the PHY's process, voltage and temperature monitor. The block puts no cells,
-no rows, no M1 to M4 shapes and no pins in it, and the abstract leaves M1 to M4 free there.
-The block's supply grid on M5 and above crosses it, and so do the pads of two bumps (the
-``VDD`` bump at x 10, y 12.5 and the ``VSS`` bump at x 35, y 37.5 um).
+The second revision exists because the scheduler to the north grew. Its new floorplan awaits
+approval at the top, so both outlines ship, and the top uses one of them. Origins are the
+south-west corner of the die in both, and every position below is in um from it.
 
 
 Pins
 ====
 
-Signal pins sit on the block edge on the layers below, spread evenly over each span.
-Within each span, successive pins alternate between the edge's two layers. Every switching
-pin has a buffer behind it, and every output comes from a register. Timing budgets at the
-pins are given in the interface specification, section Ports.
+The block has 2,570 signal pins. Every switching pin has a buffer behind it, and every output
+comes from a register. Along each span the pins alternate between the edge's two layers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 26 12 20
+   :widths: 10 36 26 12 16
 
    * - Edge
-     - Ports
+     - Ports, in order along the edge
      - Span (um)
      - Layers
      - Pins
    * - west
-     - ``dfi_*``
-     - y 39.0 to 259.0
+     - ``dfi_rddata`` and ``dfi_wrdata`` by device, ``dfi_rddata_valid`` and
+       ``dfi_wrdata_en`` after device 17
+     - y 38.988 to 259.024
      - M4, M6
      - 1,154
    * - east
-     - ``fab_rd_*``
-     - y 2.0 to 130.0
+     - ``fab_rd_data``, ``fab_rd_status``, ``fab_rd_tag``, ``fab_rd_addr``,
+       ``fab_rd_valid``, ``fab_rd_ready``
+     - y 1.980 to 130.000
      - M4, M6
      - 558
    * - east
-     - ``fab_wr_*``
-     - y 131.0 to 259.0
+     - ``fab_wr_data``, ``fab_wr_tag``, ``fab_wr_addr``, ``fab_wr_valid``,
+       ``fab_wr_ready``
+     - y 131.004 to 259.024
      - M4, M6
      - 556
    * - north
-     - ``cmd_*``
-     - x 170.22 to 218.0
+     - ``cmd_rd_*``, ``cmd_wr_*``, ``cmd_wq_*``, ``cmd_scrub_*``
+     - x 170.220 to 217.980
      - M5, M7
      - 149
    * - south
-     - ``apb_*``, ``irq_*``, clocks, resets, ``scan_*``, ``test_mode``
-     - x 39.0 to 160.0
+     - ``scan_in``, ``apb_*``, ``irq_ce``, ``irq_ue``, ``pclk``, ``presetn``, ``clk``,
+       ``rst_n``, ``scan_en``, ``test_mode``, ``scan_out``
+     - x 38.988 to 159.996
      - M5, M7
      - 153
 
-West and east pins start 2.33 um above the keep-out and end 2.25 um below the second
-outline's north edge. South pins start at the same distance from the keep-out and end
-2.75 um west of the read return macros. Buses run from bit 0 in the order given below.
+West and east edges run from south to north, and north and south edges from west to east.
+The DFI pins follow the PHY's byte-lane order with device 0 at the south, 32 pins a device,
+and bit ``j`` of device ``d`` in beat ``b`` is bit ``144*b + 4*d + j`` of either bus. The
+position, layer and bit of every pin are listed in the generated document dddc pin tables,
+one section for each edge.
 
-West edge
----------
+The two outlines keep these rules.
 
-The DFI pins follow the PHY's byte-lane order, device 0 at the south. Devices 0 to 15 are
-the data lanes of the first channel, 16 and 17 its check lane, 18 to 33 the data lanes of
-the second channel, and 34 and 35 its check lane, so ascending device numbers are
-ascending byte lanes of the pair. Each device has a group of 32 pins, about 6.1 um high.
-In it the bits run from beat 0 to beat 3 and within a beat from bit 0 to bit 3, and each
-``dfi_rddata`` bit is followed by the ``dfi_wrdata`` bit of the same index. Bit ``j`` of
-device ``d`` in beat ``b`` is bit ``144*b + 4*d + j`` of either bus. ``dfi_rddata_valid``
-and ``dfi_wrdata_en`` follow device 17, at the boundary of the two channels.
+* West, east and south pins have identical positions, layers and shapes in both.
+* North pins have the same x, layer, shape and order in both, and lie 13.75 um lower in the
+  second revision, on its north edge.
+* No west or east pin lies above y = 261.25 um in either outline, so the stretch of those edges
+  that the second revision gives up carries no pins in the base outline either. The highest
+  pins end at y = 259.024 um.
+* No pin lies in the keep-out.
 
-East edge
----------
-
-From the south: ``fab_rd_data``, ``fab_rd_status``, ``fab_rd_tag``, ``fab_rd_addr``,
-``fab_rd_valid`` and ``fab_rd_ready`` in the south half, then ``fab_wr_data``,
-``fab_wr_tag``, ``fab_wr_addr``, ``fab_wr_valid`` and ``fab_wr_ready`` in the north half.
-``fab_wr_addr`` therefore ends at the north end, beside the hazard queue that compares it in
-the same cycle.
-
-North edge
-----------
-
-From the west: ``cmd_rd_valid``, ``cmd_rd_addr``, ``cmd_rd_rank_bank``, ``cmd_rd_tag``,
-``cmd_rd_scrub``, ``cmd_rd_credit``, ``cmd_wr_valid``, ``cmd_wr_slot``, ``cmd_wq_valid``,
-``cmd_wq_ready``, ``cmd_wq_slot``, ``cmd_wq_addr``, ``cmd_wq_tag``, ``cmd_wq_corrected``,
-``cmd_scrub_valid``, ``cmd_scrub_ready`` and ``cmd_scrub_addr``. In the second outline these
-pins keep their x positions and order on the lower edge.
-
-South edge
-----------
-
-From the west: ``scan_in``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
-``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_ce``, ``irq_ue``,
-``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_out``.
+``scripts/compare_pins.py`` checks every rule on the final layouts of the two outlines, and
+``make pin-compare`` runs it. ``make signoff`` runs it with the sign-off of the second
+revision, and CI runs it on the floorplans of both outlines.
 
 
-Power
-=====
+Supply and bumps
+================
 
-The block has one supply, ``VDD`` and ``VSS``. M8 and M9 carry its mesh and no signals.
-The IR analysis assumes flip-chip bumps over the block, on a 50 um grid for each rail,
-with the two rails offset by 25 um in x and y. Centres are in um from the south-west corner
-of the base outline, and they stay at the same place on the die in the second outline.
+The block has one supply, ``VDD`` and ``VSS``. M8 and M9 carry supply only. The grid has
+followpin rails on M1 and M2, straps on M5 and M6 and a mesh on M7, M8 and M9, with extra M8
+and M9 straps over the SRAM clusters. The M9 straps run the full height of the die and are the
+supply pins, at the north and south edges and along their length. The M8 straps stop at the
+core boundary, so no supply shape lies on the west or east edge. The abstract has its supply
+pins over the whole of every M8 and M9 strap, so the top can join the block anywhere along
+them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 30 34 24
+The IR analysis assumes flip-chip bumps over the block.
 
-   * - Rail
-     - Columns (x)
-     - Rows (y)
-     - Bumps
-   * - ``VDD``
-     - 10, 60, 110, 160, 210
-     - 12.5, 62.5, 112.5, 162.5, 212.5, 262.5
-     - 30
-   * - ``VSS``
-     - 35, 85, 135, 185
-     - 37.5, 87.5, 137.5, 187.5, 237.5
-     - 20
+* Each rail has bumps 50 um apart in x and in y.
+* The two rails share the columns, and their rows alternate 25 um apart.
+* Each bump is a 16 um pad over the M9 straps. It feeds every M9 strap of its rail whose centre
+  lies under the pad, or the nearest one where none does, at the pad's centre and 7 um north
+  and south of it.
 
-Each bump is a 16 um pad over the M9 straps. The IR run feeds every M9 strap of the bump's
-rail whose centre lies under the pad, or the nearest strap where none does, at the pad's
-centre and 7 um north and south of it. In the second outline the ``VDD`` row at y = 262.5 um
-lies beyond the north edge, and only its south feed points (y = 255.5 um) remain on the
-die. The IR run of the second outline with this map has not been made.
+The bump map of each outline is derived from that outline, its die size and its M9 straps, by
+``scripts/bump_sources.py``, and stands as ``power.sources`` in the outline's sign-off
+configuration. The top must put its bumps where that map has them, or the IR analysis is
+repeated with the chip's own map.
 
 The SRAM power used is 5 mW for each of the six 64x256 macros and 2 mW for each of the three
-others, 36 mW in all, and cell power comes from the sustained workload's activity. If the
-chip's bump grid lies differently over the block, the IR run has to be repeated with that
-map.
+others (256x32, 256x128 and 128x64), 36 mW in all. The figures stand in the table
+``power.macro_mw`` of the specification's limits for each outline, which the sign-off
+configuration includes. The sign-off's power check adds them to each macro instance on top of
+the macro's own Liberty power, and the IR check draws the current of that total. Cell power
+comes from the activity of the testbench's sustained workload.
 
-The block's limit is a static drop of 3% per rail, measured from the bump pads. Drop in
-the package and above the pads adds to it and belongs to the chip's own budget.
+The specification's limit is a static drop of 3% per rail. The block's analysis feeds the grid
+at the bump pads and holds the block's own drop to that limit. Drop in the package, the bumps
+and the redistribution layer adds to the block's, so the top's share on each rail is 3% less
+the block's drop in section Results.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 12 18 70
 
    * - Port
-     - Timing
-     - Source and relation
+     - Frequency
+     - Source
    * - ``clk``
-     - 889 ps (1.125 GHz)
-     - the controller's core clock, shared with the scheduler, the fabric port and the
-       PHY's DFI side, which crosses to the DRAM clock
+     - 1.125 GHz (889 ps)
+     - the controller's core clock, shared with the scheduler, the fabric port and the PHY's
+       DFI side, which crosses to the DRAM clock
    * - ``pclk``
-     - 10 ns (100 MHz)
+     - 100 MHz (10 ns)
      - the APB clock, asynchronous to ``clk``
+   * - both
+     - 100 MHz
+     - the tester, in scan shift mode
+
+No port runs on a divided clock. ``clk`` and ``pclk`` enter on the south edge, and the block
+crosses between them itself. The port budgets of section Port budgets count from the mean
+arrival of the clock at the block's registers, so the top must balance its clock tree to the
+block's insertion delay below, which the clock tree of each outline sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Base
+     - Second revision
+   * - ``clk`` insertion delay at SS, mean over the registers (ps)
+     - @@base_clk_latency_ps@@
+     - @@strip_clk_latency_ps@@
+   * - ``clk`` insertion delay at FF, mean over the registers (ps)
+     - @@base_clk_latency_ff_ps@@
+     - @@strip_clk_latency_ff_ps@@
+   * - ``clk`` skew over the registers at SS (ps)
+     - @@base_clk_skew_ps@@
+     - @@strip_clk_skew_ps@@
+   * - ``clk`` skew at the port registers at SS (ps)
+     - @@base_port_skew_ps@@
+     - @@strip_port_skew_ps@@
+   * - ``pclk`` insertion delay at SS, mean over the registers (ps)
+     - @@base_pclk_latency_ps@@
+     - @@strip_pclk_latency_ps@@
+
+The figures come from the run named for each outline in section Results.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Condition
    * - ``rst_n``
-     - at least 30 ns low
-     - asynchronous assert, synchronized release, both clocks running
+     - 30 ns low
+     - ``clk`` and ``pclk`` running throughout
    * - ``presetn``
-     - at least 30 ns low
-     - asynchronous assert, synchronized release, ``pclk`` running
+     - 30 ns low
+     - ``pclk`` running throughout
 
-``rst_n`` must reset the scheduler, the PHY's DFI side and the fabric's port logic with its
-outstanding codec requests, together with the codec. The simplest wiring is one reset net
-for all four. The neighbours must be in reset whenever ``rst_n`` is low and out of reset
-before the codec opens, 258 or 259 ``clk`` cycles after ``rst_n`` rises, so that the scheduler
-counts the 64 read credits from 0 and the fabric sees ``fab_wr_ready`` rise. Valid, ready,
-enable and credit outputs fall within one ``clk`` period of ``rst_n`` falling, without a
-clock edge.
+Both resets are active low, assert asynchronously and release through synchronizers inside
+the block. Valid, ready, enable and credit outputs fall within one ``clk`` period of their domain's
+reset asserting, without a clock edge.
 
-``presetn`` belongs to the APB subsystem and may be asserted alone. It does not disturb
-traffic or the register contents.
-
-No port runs on a divided clock. The interrupt outputs ``irq_ce`` and ``irq_ue`` are levels
-in ``pclk``.
+``rst_n`` must also reset the scheduler, the PHY's DFI side and the fabric's port logic with
+its outstanding codec requests, and one reset net for all four is the simplest wiring. The
+neighbours must be in reset whenever ``rst_n`` is low and out of reset before the codec opens,
+258 or 259 ``clk`` cycles after ``rst_n`` rises, so that the scheduler counts the 64 read
+credits from 0 and the fabric sees ``fab_wr_ready`` rise. ``presetn`` belongs to the APB
+subsystem and may be asserted alone, without disturbing traffic or register contents. What
+each reset does at every port is given in the interface specification, section Resets.
 
 
 Test
 ====
 
-The block has full scan with 32 chains of at most 750 flops, 31 for ``clk`` flops and one
-for ``pclk`` flops. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the
-``pclk`` chain is the last. In ``shift`` mode ``scan_en`` and ``test_mode`` are high, and the tester
-drives ``clk`` and ``pclk`` at 100 MHz. ``test_mode`` also makes both resets act straight
-from their pins. The chain flops have inverting scan outputs, so the polarity of each
-chain follows from its stitched order, which the netlist gives. In functional mode
-``scan_en`` and ``test_mode`` are held low.
+The block has full scan with ``SDFHx1`` flops, which have an inverting scan output only, and
+clock gates whose test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 30
+     - ``clk``
+     - 746 or 747 flops, 23,151 in all
+   * - 31
+     - ``pclk``
+     - 92 flops
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched in the base
+outline, and the second revision keeps them flop for flop. No chain crosses between the clocks,
+so the chains have no lockup latches. Each flop inverts the shifted value, so the polarity of
+each chain is taken from the routed netlist.
+
+In shift mode ``scan_en`` and ``test_mode`` are high, and the tester drives ``clk`` and
+``pclk`` at 100 MHz. ``test_mode`` makes both resets act straight from their pins. The SRAMs
+are held disabled while ``scan_en`` is high. A shift overwrites the flops of both clock
+domains, so both resets must be asserted after it, at their minimum lengths, before
+functional traffic. In functional mode ``scan_en`` and ``test_mode`` are held low, and
+``scan_out`` carries no function.
+
+
+Port budgets
+============
+
+The external delays below are those of the functional constraints. They count from the mean
+arrival of the clock at the block's registers. The setup uncertainty is 27 ps and the hold
+uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the SRAMs. Minimum input and output
+delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 10 16 14 22
+
+   * - Interface
+     - Ports
+     - Clock
+     - External delay
+     - Left inside
+     - Driver and load assumed
+   * - DFI, west
+     - ``dfi_*``
+     - ``clk``
+     - 320 ps
+     - 542 ps
+     - ``BUFx2_ASAP7_75t_L``, 2 fF
+   * - fabric, east
+     - ``fab_*``
+     - ``clk``
+     - 400 ps
+     - 462 ps
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - command side, north
+     - ``cmd_*``
+     - ``clk``
+     - 400 ps
+     - 462 ps
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - APB and interrupts, south
+     - ``apb_*``, ``irq_*``
+     - ``pclk``
+     - 4 ns
+     - 5,973 ps
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - scan data, shift mode
+     - ``scan_in``, ``scan_out``
+     - tester
+     - 4 ns at 10 ns
+     - 5,973 ps
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+
+"Left inside" is the period less the external delay and the setup uncertainty, before OCV.
+Clocks, resets and test controls are driven by ``BUFx2_ASAP7_75t_L`` too. The resets are bounded
+to one period of their own clock from the pin, without a hold check.
+
+The top must meet these budgets from its side. Its path to each input, from the launching clock
+edge at the block's mean register arrival, must take at most the external delay at setup and
+must not change the pin before that edge at hold. Its path from each output must capture within
+the external delay. It must drive each input with at least a ``BUFx2_ASAP7_75t_L`` and load each
+output with no more than the load above, or time the ports again with the Liberty views.
+Note that ``fab_wr_valid`` and ``fab_wr_addr`` also feed compares in their own cycle, and that
+``fab_rd_ready``, ``cmd_wq_ready`` and ``cmd_scrub_ready`` enable output registers directly, so
+these inputs leave no room for an arrival later than their budget.
+
+
+Keep-out
+========
+
+The square at the south-west corner, 36.67 um on a side (one sixth of the width), is reserved for
+the PHY's process, voltage and temperature monitor. The block has no cells, rows, pins or M1 to
+M4 shapes in it, and its abstract leaves M1 to M4 open there. The block's own wires on M5 and
+above, signal and supply, may cross it, and bump pads may lie over it. The monitor must
+therefore use M1 to M4 only inside the square.
 
 
 Views
 =====
 
-``make final`` writes the GDS and ``make views`` the other views into the outline's build
-folder (``views/``). Each timing view comes from a session of its own corner, so that no
-view carries another corner's delays.
+``make views VARIANT=base`` and ``make views VARIANT=strip`` write the views of one outline from
+its routed layout into ``build/flow/base/views/`` and ``build/flow/strip/views/``. The Liberty
+and SPEF views are written one corner to a session, so that no view carries another corner's
+delays, and the corner-free views come from the SS session.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 28 58
 
    * - View
+     - Files
      - Content
    * - GDS
-     - the routed layout merged with the kit's cell layouts; the SRAMs stay as their LEF
-       boxes, since the kit ships no layout for them
+     - ``dddc.gds``
+     - the routed layout merged with the kit's cell layouts, the SRAMs as empty boxes
    * - LEF
-     - abstract of the routed block, written by the layout tool
+     - ``dddc.lef``
+     - abstract of the routed block, M1 to M9 obstructed except M1 to M4 over the keep-out,
+       supply pins on the M8 and M9 straps
    * - Liberty
-     - timing model of the ports at SS, TT and FF (``dddc_SS.lib`` and so on). The writer
-       leaves out exceptions given with ``-through`` or ``-to``, so the model can be
-       tighter than the block
+     - ``dddc_SS.lib``, ``dddc_TT.lib``, ``dddc_FF.lib``
+     - timing model of the ports at each corner
    * - netlist
-     - the routed netlist, with the scan chains stitched
+     - ``dddc.v``
+     - the routed netlist with the scan chains stitched
    * - SPEF
-     - parasitics of the routed block, from the layout tool's extraction, at each corner
+     - ``dddc_SS.spef``, ``dddc_TT.spef``, ``dddc_FF.spef``
+     - parasitics of the routed block
    * - SDC
-     - the ``func`` constraints as the layout tool reads them after the clock tree; the
-       ``shift`` constraints are ``constraints/dddc_shift.sdc``
+     - ``dddc_func.sdc``, ``dddc_shift.sdc``
+     - the constraints of the functional and scan shift modes as the timer reads them after
+       the clock tree, with the port delays referred to register clock pins
 
-These views were written for the base outline from run ``route-04`` and have not been
-checked against the layout or read back at a top level. The second outline has no views
-yet.
+With each outline also come its results below, the SRAM power figures of section Supply and
+bumps, and the pin comparison between the outlines.
 
-The hand-off also carries, for each outline, the timing and IR results, the SRAM power
-figures above and the pin comparison between the outlines.
+
+Results
+=======
+
+Each figure comes from the run named in its row. Timing is at SS 0.63 V 100 C for setup and at
+FF for hold, with extracted parasitics, propagated clocks and 5% OCV. Power and IR drop are at
+TT on the activity of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Figure
+     - Base
+     - Second revision
+     - Run
+   * - sign-off verdict
+     - @@base_verdict@@
+     - @@strip_verdict@@
+     - @@base_run@@, @@strip_run@@
+   * - worst setup slack, functional mode at SS (ps)
+     - @@base_setup_ps@@
+     - @@strip_setup_ps@@
+     - @@base_run@@, @@strip_run@@
+   * - worst hold slack at FF, both modes (ps)
+     - @@base_hold_ps@@
+     - @@strip_hold_ps@@
+     - @@base_run@@, @@strip_run@@
+   * - static IR drop on ``VDD``, at most 3% (%)
+     - @@base_ir_vdd_pct@@
+     - @@strip_ir_vdd_pct@@
+     - @@base_run@@, @@strip_run@@
+   * - static IR drop on ``VSS``, at most 3% (%)
+     - @@base_ir_vss_pct@@
+     - @@strip_ir_vss_pct@@
+     - @@base_run@@, @@strip_run@@
+   * - power (mW)
+     - @@base_power_mw@@
+     - @@strip_power_mw@@
+     - @@base_run@@, @@strip_run@@
+   * - power in the SRAM macros (mW)
+     - @@base_macro_power_mw@@
+     - @@strip_macro_power_mw@@
+     - @@base_run@@, @@strip_run@@
+   * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
+       most 56% second revision (%)
+     - @@base_util_pct@@
+     - @@strip_util_pct@@
+     - @@base_run@@, @@strip_run@@
+   * - placed cells, at most 100,000
+     - @@base_cells@@
+     - @@strip_cells@@
+     - @@base_run@@, @@strip_run@@
+   * - equivalence of the routed netlist with the RTL
+     - @@base_equivalence@@
+     - @@strip_equivalence@@
+     - @@base_run@@, @@strip_run@@
+   * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
+     - reference
+     - @@strip_netlist_equivalence@@
+     - @@strip_run@@
+   * - scan chains the same as the base's
+     - reference
+     - @@strip_chain_order@@
+     - @@strip_run@@
+   * - pin comparison with the base
+     - reference
+     - @@pin_compare@@
+     - @@strip_run@@
+
+
+Known limits
+============
+
+* The SRAM macros have typical timing views only, and every Liberty corner of the block uses
+  them. Paths through the SRAMs are timed with a 10% derate, so their slacks and the SRAM
+  power are estimates.
+* The fakeram macros have no layout. The GDS holds them as empty boxes, and DRC and LVS treat
+  them as boxes with their LEF pins and obstructions.
+* The kit has one set of extraction rules, so the SPEF views of the three corners hold the
+  same parasitics to rounding.
+* The Liberty writer leaves out exceptions given with ``-through`` or ``-to``, so the model can
+  be tighter than the block.
+* The bump maps are assumed, not the chip's. A different map needs a new IR run.
+* The write throughput goal of one line per cycle on DFI is not yet met and stands in the
+  sign-off's pending list. A write-back costs one cycle of fabric acceptance, and a hard-failed
+  device that is not yet marked can make every line a write-back, so fabric writes then wait
+  until the device is marked or its count saturates.
+* The RTL's immediate assertions can fire at the first clock edge, before reset acts, when a
+  simulation starts from a random two-state state. The netlists carry no assertions.

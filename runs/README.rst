@@ -23,6 +23,10 @@ route-03    base      routed     +22.6      0           +4.9      0          0  
 route-04    base      routed     +26.9      0           +4.5      0          0          28,794
 route-04s   strip     routed     +35.8      0           +4.2      0          0          28,771
 signoff-01  base      signed     +26.9      0           +4.5      0          0          28,794
+route-05    base      routed     +15.8      0           +7.4      0          0          28,715
+route-05s   strip     routed     +25.4      0           +7.3      0          0          28,826
+route-06    base      routed     +23.9      0           +5.0      0          0          28,509
+route-06s   strip     routed     +27.2      0           +5.5      0          0          28,619
 ==========  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -31,7 +35,9 @@ worst of functional and shift mode, overflow is that of the last global route, a
 router's markers (the kit's deck passed on ``route-02`` and ``route-04``, the two layouts that it ran
 on). Area is that of the cells, taps and macros before fill. ``route-04s`` is the strip
 outline built by the same flow from the same netlist, with the router's own slack figures, since no
-sign-off configuration of the strip exists yet.
+sign-off configuration of the strip existed then. ``route-05s`` and ``route-06s`` also give the
+router's figures, and ``route-05`` and ``route-06`` the sign-off's slack check alone
+(``route-06-closure.rst``).
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
 that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
@@ -57,6 +63,9 @@ Records
   the hold buffers and brought routed utilization to 50.0%.
 - ``route-04-signoff.rst``: the same flow on the RTL of commit a7a3a9b, judged from a frozen copy of the
   sources, and where it stands against the sign-off.
+- ``route-06-closure.rst``: the write-back store change after the freeze and its netlist, both
+  outlines from that netlist with the base's chain order, the hold buffers by class and the clock
+  tree change that cut them, the supply pins and the bump maps derived from each outline.
 - ``signoff-01-whole.rst``: the first whole sign-off run to its end, on ``route-04`` rebuilt in a build
   folder of its own, with ``--record``: two checks failed (a bench fault in gate simulation, mended and
   passed again by ``--only gatesim`` as ``signoff-01g``, and the write throughput goal).

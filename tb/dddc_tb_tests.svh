@@ -1565,6 +1565,48 @@
     workload_mix = 0;
   endtask
 
+  // Two distinct events per line, one line per cycle, so that events pile up in the queue. Up to
+  // eight fit whatever the service rate, and each must then be counted exactly once. In a larger
+  // burst every event is counted once or dropped, never lost or counted twice.
+  task automatic event_burst_case(input int rank_bank, input int line_count);
+    logic [127:0] counts;
+    logic [31:0] merged;
+    logic [31:0] dropped;
+    int events;
+    int counted;
+    events = 2 * line_count;
+    apb_write(REG_COUNT_INDEX, 32'(rank_bank));
+    apb_write(REG_COUNT_CMD, 32'h2);
+    wait_not_busy(REG_COUNT_CMD);
+    apb_write(REG_EVENT_DROP_COUNT, 32'h0);
+    apb_write(REG_EVENT_MERGE_COUNT, 32'h0);
+
+    for (int k = 0; k < line_count; k++)
+      read_line(fresh_line(rank_bank), device_error(0, 2 * k, random_symbol()) ^ device_error(1, 2 * k + 1, random_symbol()));
+    drain();
+    wait_cycles(30);
+
+    read_counts(rank_bank, counts);
+    apb_read(REG_EVENT_MERGE_COUNT, merged);
+    apb_read(REG_EVENT_DROP_COUNT, dropped);
+    note($sformatf("burst of %0d distinct events at rank and bank %0d: %0d counted, %0d merged, %0d dropped", events,
+                   rank_bank, counts[127:108], merged, dropped));
+    counted = 0;
+    for (int d = 0; d < 36; d++) begin
+      if (counts[3 * d +: 3] > ((d < events) ? 3'd1 : 3'd0))
+        fail($sformatf("burst of %0d events: device %0d of rank and bank %0d counts %0d", events, d, rank_bank,
+                       counts[3 * d +: 3]));
+      counted += int'(counts[3 * d +: 3]);
+    end
+    if (counts[127:108] != 20'(counted))
+      fail($sformatf("burst of %0d events: total %0d, device counts add up to %0d", events, counts[127:108], counted));
+    if (merged != 0) fail($sformatf("burst of %0d distinct events: %0d merged", events, merged));
+    if (32'(counted) + dropped != 32'(events))
+      fail($sformatf("burst of %0d events: %0d counted and %0d dropped", events, counted, dropped));
+    if (events <= 8 && dropped != 0)
+      fail($sformatf("burst of %0d events: %0d dropped from a queue of eight", events, dropped));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic error;
@@ -1751,6 +1793,10 @@
     // table addressing and commands under load
     mark_index_case();
     blocked_table_case();
+
+    // event queue filled and drained
+    event_burst_case(70, 4);
+    event_burst_case(71, 12);
   endtask
 
   // patrol scrub

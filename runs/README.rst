@@ -6,28 +6,30 @@ flops, clock gates, 5% derates and 27 ps of setup uncertainty. Before the clock 
 ideal, so hold is the slack at SS with ideal clocks and says little. Area is that of the standard cells,
 taps and macros as placed. Overflow and DRC count wait for global and detailed routing.
 
-==========  ========  =========  =========  ==========  ========  =========  =========  ======================
-Run         Outline   Stage      WNS (ps)   TNS (ps)    Hold      Overflow   DRC        Area (um2)
-==========  ========  =========  =========  ==========  ========  =========  =========  ======================
-place-01    base      placement  -76.2      -18,238.1   +6.1      not run    not run    27,375
-place-02    base      placement  -3.7       -4.5        +10.6     not run    not run    27,464
-place-03    base      placement  -76.6      -387.7      +10.5     not run    not run    27,469
-place-04    base      placement  0 (+26.1)  0           +10.5     not run    not run    27,634
-place-04s   strip     placement  0          0           +10.5     not run    not run    27,619
-place-05    base      placement  0          0           +10.5     not run    not run    27,618
-place-06    base      placement  0 (+14.0)  0           +8.2      not run    not run    27,556
-place-07    base      placement  0          0           +8.2      not run    not run    27,625
-route-01    base      routed     +22.3      0           -22.8     0          5          29,842
-route-02    base      routed     +26.4      0           -14.5     0          0          29,546
-route-03    base      routed     +22.6      0           +4.9      0          0          29,052
-route-04    base      routed     +26.9      0           +4.5      0          0          28,794
-route-04s   strip     routed     +35.8      0           +4.2      0          0          28,771
-signoff-01  base      signed     +26.9      0           +4.5      0          0          28,794
-route-05    base      routed     +15.8      0           +7.4      0          0          28,715
-route-05s   strip     routed     +25.4      0           +7.3      0          0          28,826
-route-06    base      routed     +23.9      0           +5.0      0          0          28,509
-route-06s   strip     routed     +27.2      0           +5.5      0          0          28,619
-==========  ========  =========  =========  ==========  ========  =========  =========  ======================
+===========  ========  =========  =========  ==========  ========  =========  =========  ======================
+Run          Outline   Stage      WNS (ps)   TNS (ps)    Hold      Overflow   DRC        Area (um2)
+===========  ========  =========  =========  ==========  ========  =========  =========  ======================
+place-01     base      placement  -76.2      -18,238.1   +6.1      not run    not run    27,375
+place-02     base      placement  -3.7       -4.5        +10.6     not run    not run    27,464
+place-03     base      placement  -76.6      -387.7      +10.5     not run    not run    27,469
+place-04     base      placement  0 (+26.1)  0           +10.5     not run    not run    27,634
+place-04s    strip     placement  0          0           +10.5     not run    not run    27,619
+place-05     base      placement  0          0           +10.5     not run    not run    27,618
+place-06     base      placement  0 (+14.0)  0           +8.2      not run    not run    27,556
+place-07     base      placement  0          0           +8.2      not run    not run    27,625
+route-01     base      routed     +22.3      0           -22.8     0          5          29,842
+route-02     base      routed     +26.4      0           -14.5     0          0          29,546
+route-03     base      routed     +22.6      0           +4.9      0          0          29,052
+route-04     base      routed     +26.9      0           +4.5      0          0          28,794
+route-04s    strip     routed     +35.8      0           +4.2      0          0          28,771
+signoff-01   base      signed     +26.9      0           +4.5      0          0          28,794
+route-05     base      routed     +15.8      0           +7.4      0          0          28,715
+route-05s    strip     routed     +25.4      0           +7.3      0          0          28,826
+route-06     base      routed     +23.9      0           +5.0      0          0          28,509
+route-06s    strip     routed     +27.2      0           +5.5      0          0          28,619
+signoff-02   base      signed     +23.9      0           +5.0      0          0          28,509
+signoff-02s  strip     signed     +33.2      0           -1.4      0          0          28,619
+===========  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
 over SS, TT and FF in both modes, with extracted parasitics and propagated clocks. Hold there is the
@@ -66,6 +68,8 @@ Records
 - ``route-06-closure.rst``: the write-back store change after the freeze and its netlist, both
   outlines from that netlist with the base's chain order, the hold buffers by class and the clock
   tree change that cut them, the supply pins and the bump maps derived from each outline.
+- ``signoff-02-whole.rst``: the whole sign-off runs of both outlines from one netlist, with
+  ``--record``: SIGNOFF PASS for the base, and two misses for the second revision.
 - ``signoff-01-whole.rst``: the first whole sign-off run to its end, on ``route-04`` rebuilt in a build
   folder of its own, with ``--record``: two checks failed (a bench fault in gate simulation, mended and
   passed again by ``--only gatesim`` as ``signoff-01g``, and the write throughput goal).

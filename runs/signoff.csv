@@ -2,19 +2,38 @@ name,figure,value
 dddc-base,bench_clean_latency_cycles,4
 dddc-base,bench_corrected_latency_cycles,10
 dddc-base,bench_cycles,5476
-dddc-base,bench_fabric_write_lines_per_kcycle,745
+dddc-base,bench_fabric_write_lines_per_kcycle,763
 dddc-base,bench_read_lines_per_kcycle,1000
-dddc-base,bench_write_lines_per_kcycle,999
-dddc-base,cell_area_um2,17130.6
+dddc-base,bench_write_lines_per_kcycle,1000
+dddc-base,cell_area_um2,16845.7
 dddc-base,core_area_um2,59403.9
 dddc-base,die_area_um2,60500
 dddc-base,excepted_endpoints,3342
 dddc-base,exceptions,21
-dddc-base,hold_slack_ns,0.004491
+dddc-base,hold_slack_ns,0.004979
 dddc-base,max_delays_ns,10.889
 dddc-base,period_ns,0.889
-dddc-base,power_mw,114.127
-dddc-base,setup_slack_ns,0.026899
-dddc-base,synth_cells,83588
-dddc-base,timed_endpoints,100053
-dddc-base,wire_length_um,1.18465e+06
+dddc-base,power_mw,112.945
+dddc-base,setup_slack_ns,0.023921
+dddc-base,synth_cells,83256
+dddc-base,timed_endpoints,99709
+dddc-base,wire_length_um,1.1734e+06
+dddc-strip,bench_clean_latency_cycles,4
+dddc-strip,bench_corrected_latency_cycles,10
+dddc-strip,bench_cycles,5476
+dddc-strip,bench_fabric_write_lines_per_kcycle,763
+dddc-strip,bench_read_lines_per_kcycle,1000
+dddc-strip,bench_write_lines_per_kcycle,1000
+dddc-strip,cell_area_um2,16965.1
+dddc-strip,core_area_um2,56404.3
+dddc-strip,die_area_um2,57475
+dddc-strip,excepted_endpoints,3342
+dddc-strip,exceptions,21
+dddc-strip,hold_slack_ns,-0.001406
+dddc-strip,max_delays_ns,10.889
+dddc-strip,period_ns,0.889
+dddc-strip,power_mw,113.554
+dddc-strip,setup_slack_ns,0.033233
+dddc-strip,synth_cells,83256
+dddc-strip,timed_endpoints,99709
+dddc-strip,wire_length_um,1.15031e+06

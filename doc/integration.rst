@@ -186,20 +186,20 @@ block's insertion delay below, which the clock tree of each outline sets.
      - Base
      - Second revision
    * - ``clk`` insertion delay at SS, mean over the registers (ps)
-     - @@base_clk_latency_ps@@
-     - @@strip_clk_latency_ps@@
+     - 292
+     - 290
    * - ``clk`` insertion delay at FF, mean over the registers (ps)
-     - @@base_clk_latency_ff_ps@@
-     - @@strip_clk_latency_ff_ps@@
+     - 179
+     - 180
    * - ``clk`` skew over the registers at SS (ps)
-     - @@base_clk_skew_ps@@
-     - @@strip_clk_skew_ps@@
+     - 23
+     - 20
    * - ``clk`` skew at the port registers at SS (ps)
-     - @@base_port_skew_ps@@
-     - @@strip_port_skew_ps@@
+     - 14
+     - 11
    * - ``pclk`` insertion delay at SS, mean over the registers (ps)
-     - @@base_pclk_latency_ps@@
-     - @@strip_pclk_latency_ps@@
+     - 158
+     - 124
 
 The figures come from the run named for each outline in section Results.
 
@@ -396,58 +396,58 @@ TT on the activity of the sustained workload.
      - Second revision
      - Run
    * - sign-off verdict
-     - @@base_verdict@@
-     - @@strip_verdict@@
-     - @@base_run@@, @@strip_run@@
+     - PASS
+     - FAIL
+     - signoff-02, signoff-02s
    * - worst setup slack, functional mode at SS (ps)
-     - @@base_setup_ps@@
-     - @@strip_setup_ps@@
-     - @@base_run@@, @@strip_run@@
+     - +23.9
+     - +33.2
+     - signoff-02, signoff-02s
    * - worst hold slack at FF, both modes (ps)
-     - @@base_hold_ps@@
-     - @@strip_hold_ps@@
-     - @@base_run@@, @@strip_run@@
+     - +5.0
+     - -1.4
+     - signoff-02, signoff-02s
    * - static IR drop on ``VDD``, at most 3% (%)
-     - @@base_ir_vdd_pct@@
-     - @@strip_ir_vdd_pct@@
-     - @@base_run@@, @@strip_run@@
+     - 2.07
+     - 2.85
+     - signoff-02, signoff-02s
    * - static IR drop on ``VSS``, at most 3% (%)
-     - @@base_ir_vss_pct@@
-     - @@strip_ir_vss_pct@@
-     - @@base_run@@, @@strip_run@@
+     - 2.55
+     - 2.85
+     - signoff-02, signoff-02s
    * - power (mW)
-     - @@base_power_mw@@
-     - @@strip_power_mw@@
-     - @@base_run@@, @@strip_run@@
+     - 112.9
+     - 113.6
+     - signoff-02, signoff-02s
    * - power in the SRAM macros (mW)
-     - @@base_macro_power_mw@@
-     - @@strip_macro_power_mw@@
-     - @@base_run@@, @@strip_run@@
+     - 64.9
+     - 64.9
+     - signoff-02, signoff-02s
    * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
        most 56% second revision (%)
-     - @@base_util_pct@@
-     - @@strip_util_pct@@
-     - @@base_run@@, @@strip_run@@
+     - 49.0
+     - 51.9
+     - signoff-02, signoff-02s
    * - placed cells, at most 100,000
-     - @@base_cells@@
-     - @@strip_cells@@
-     - @@base_run@@, @@strip_run@@
+     - 102,622
+     - 104,137
+     - signoff-02, signoff-02s
    * - equivalence of the routed netlist with the RTL
-     - @@base_equivalence@@
-     - @@strip_equivalence@@
-     - @@base_run@@, @@strip_run@@
+     - proved by the sign-off (rtl and equiv passed)
+     - proved by the sign-off (rtl and equiv passed)
+     - signoff-02, signoff-02s
    * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
      - reference
-     - @@strip_netlist_equivalence@@
-     - @@strip_run@@
+     - equal, register by register with scan_en low (make netlist-equivalence, 4 s)
+     - signoff-02s
    * - scan chains the same as the base's
      - reference
-     - @@strip_chain_order@@
-     - @@strip_run@@
+     - the base's, flop for flop (make chain-order)
+     - signoff-02s
    * - pin comparison with the base
      - reference
-     - @@pin_compare@@
-     - @@strip_run@@
+     - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower
+     - signoff-02s
 
 
 Known limits

@@ -428,7 +428,7 @@ TT on the activity of the sustained workload.
      - 49.0
      - 51.9
      - signoff-02, signoff-02s
-   * - placed cells, at most 100,000
+   * - placed cells, with the tree and repair buffers (83,256 synthesized, at most 100,000)
      - 102,622
      - 104,137
      - signoff-02, signoff-02s

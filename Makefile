@@ -106,7 +106,7 @@ endif
 $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
 .PHONY: synth floorplan place cts grt route final picture congestion-picture views pin-compare pin-compare-bad pin-tables \
-  chain-order netlist-equivalence netlist-equivalence-bad bench equivalence early check check-bad-case ci ci-flow \
+  chain-order netlist-equivalence netlist-equivalence-bad bench equivalence equivalence-synthesis early check check-bad-case ci ci-flow \
   check-views check-views-bad top-read top-read-bad hold-buffers signoff signoff-outline signoff-run check-final clean
 
 synth: $(NETLIST)
@@ -236,6 +236,14 @@ top-read-bad:
 hold-buffers: $(FINAL).def scripts/hold_buffers.tcl
 	RUN=$(RUN) OUT=$(RUN)/hold_buffers.tsv $(call run_layout,scripts/hold_buffers.tcl,$(RUN)/hold_buffers)
 
+# the placed netlist against the synthesized one, register by register with scan_en low and the scan
+# outputs taken off both, which the chains change
+equivalence-synthesis: $(PLACE).odb
+	mkdir -p $(RUN)/equivalence_synthesis
+	python3 tools/drop_port.py scan_out < $(NETLIST) > $(RUN)/equivalence_synthesis/synthesized.v
+	python3 tools/drop_port.py scan_out < $(PLACE).v > $(RUN)/equivalence_synthesis/placed.v
+	$(call run_netlist_equivalence,$(RUN)/equivalence_synthesis/synthesized.v,$(RUN)/equivalence_synthesis/placed.v,$(RUN)/equivalence_synthesis/proof)
+
 equivalence: $(PLACE).odb
 	STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(PLACE).v,$(RUN)/equivalence,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))
 	for file in $(RTL_FILES); do cmp $$file $(SNAPSHOT)/$$file || exit 1; done
@@ -266,7 +274,7 @@ ci:
 ci-flow:
 	status=0; \
 	$(MAKE) place || status=1; \
-	$(MAKE) -k -j 2 equivalence early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
+	$(MAKE) -k -j 2 equivalence-synthesis early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
 	  pin-compare-bad check-views-bad top-read-bad || status=1; \
 	$(MAKE) floorplan VARIANT=strip || status=1; \
 	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def || status=1; \

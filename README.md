@@ -9,63 +9,69 @@ back. With no device marked it corrects any one device and detects any two; with
 corrects the mark plus one other device. It is one flat block in ASAP7 at 1.125 GHz (889 ps) with nine
 SRAM macros, and it ships in a base outline and in a second outline with the north edge 5% lower.
 
-![base outline, routed](doc/images/dddc_base.png)
+![base outline: macros, placed cells, keep-out and the M8 and M9 grid](doc/images/dddc_base.png)
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run `signoff-01` (49 minutes, on the layout
-`route-04` built from the RTL of commit a7a3a9b, recorded in `runs/signoff.csv`) passed 26 checks and
-failed two: gate simulation of one bench run, a fault of the bench that has since been mended (the
-`--only gatesim` run `signoff-01g` then passed all 22 items), and the write throughput goal, which stays
-open at 999 lines per kcycle against 1,000 (`signoff/pending`, record `runs/signoff-01-whole.rst`). The
-whole run has not been repeated since the bench fix.
+The base outline is **signed off**: its whole run `signoff-02` gives SIGNOFF PASS (27 checks passed, the rest not applicable; the lock check had no locked folder beside the clone and passes in the checkout), and the project's own checks pass on it. The second revision is **not signed off**: its whole run `signoff-02s` failed hold at FF by 1.4 ps on one input-port endpoint and one port without a buffer (`cmd_scrub_ready`), both in `signoff/pending`, while the project's checks pass on it. No `signoff run --release` was made, so there is no release 1.0 and no tag.
 
-- Closed: the specification, interface and review table (`doc/`), the reference model and its vectors,
-  the two Murphi protocol models, the RTL of every unit, the testbench (11 runs, 30 of 30 and 19 of 20
-  mutants caught, 97.4% of lines and 99.1% of branches), constraints for both modes, the flow from
-  synthesis to GDS for the base outline, and the project's own checks (floorplan and scan targets,
-  four-state reset, scan shift through all 32 chains).
-- RTL freeze: the RTL is frozen at commit a7a3a9b. A later change needs a failing test, a report or a
-  review behind it.
-- Open: the write throughput goal; the second outline (`VARIANT=strip` routes with no overflow and no
-  router markers in run `route-04s`, but has no sign-off configuration, bump list or pin comparison yet,
-  and its chains are stitched from its own placement rather than taken from the frozen base netlist);
-  the hand-off views (`make views`: abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF)
-  were written for the base outline but not yet checked against the layout or read at a top level.
+Figures below come from the whole sign-off runs `signoff-02` (base) and `signoff-02s` (second
+revision) with `--record`, made on a clean clone of commit c7b1ef7 after its `make signoff` had rebuilt
+both outlines from an empty build folder and passed the project's checks, unless another run is named
+(`runs/signoff-02-whole.rst`). Later commits change the bench (one added case), the CI's equivalence
+step, the documents and the records, not the RTL, constraints or flow. Both outlines are built from one synthesized netlist (sha256 1fa7edc1...) of the RTL frozen
+again at commit b74456c, after the write-back store change that the failed throughput goal of
+`signoff-01` called for (`runs/route-06-closure.rst`).
 
-Known weaknesses: the longest scan chain has exactly the 750 flops allowed and utilization is 49.5%
-against 50%, so neither has margin; hold at FF is +4.5 ps and the VSS drop 2.81% of 3%; the RTL's
-immediate assertions can fire at the first clock edge before reset acts when a simulation starts from a
-random two-state state (not seen by the sign-off's runs, which pass); and make redoes a stage when an
-input's date changes, not only its content.
+- Closed: the specification, interface and review table (`doc/`), the reference model and the two
+  Murphi protocol models, the RTL, the testbench (12 runs, among them a reset from a random two-state
+  start), the write throughput goal (1,000 DFI writes per kcycle), constraints for both modes, the
+  flow to GDS for both outlines with the second revision keeping the base's scan chains flop for flop,
+  the bump map of each outline derived from its outline, make stages that follow their inputs'
+  content, the pin comparison of the two revisions, the equivalence of their routed netlists, the
+  hand-off views of each outline with their checks and a top-level reading of them.
+- Open: the second revision's two sign-off misses (an ECO on its routed layout, not started); the release runs and the `v1.0` tag; the equivalence checker's proof of the placed netlist against the RTL (`make equivalence`), which has ended undecided since the write-back change in every setting tried (up to 28 minutes, 12,842 registers without a partner), so CI now proves the placed netlist against the synthesized one instead, while the sign-off's `rtl` check proves the final netlists of both outlines equal to the RTL; the IR-drop margin of the second revision.
 
-Figures below come from run `signoff-01` unless another run is named. Its layout was built from the RTL
-of commit a7a3a9b with the flow committed in 87685e7. The commits after those change the bench, the
-documents and the records, not the RTL or the flow.
+Known weaknesses:
+
+- The second revision keeps only 0.14 points of IR-drop margin on each rail (2.86% of 3% in run
+  `route-05s`), because at its height each rail's nearest bump row is about 43 um from one edge.
+  Two extra M9 strap sets of the grid land nowhere and could feed those corners; that was not tried.
+- Two mutants in control logic survived in `signoff-02` (18 of 20 caught). One, in the mark manager's
+  event queue count, is caught by a bench case added after those runs (seen failing with the mutant
+  applied by hand); no mutants run has been made since. The other (`reg_done` stuck at 1 in the APB
+  bridge's response logic)
+  changes no value at the ports when worked through by hand, since the response words it reloads take
+  their final values at the same edge as before, so no bench check can catch it; sign-off's proof of
+  it ended undecided.
+- Hold at FF stays a few picoseconds above zero, and about 6,300 hold buffers remain, mostly on input
+  ports, whose minimum input delay of 0 the constraints fix.
+- The sign-off's `frozen` check holds the second revision's ports and pin order only; its logic item
+  fails on the router's restructuring, and the project's netlist equivalence stands in for it.
+- SRAM paths and power rest on typical-only macro views, so those figures are estimates.
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | base | second revision |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +26.9 ps worst slack, TNS 0 | signoff-01 |
-| hold at FF, both modes | 8 ps uncertainty | +4.5 ps worst slack (func and shift) | signoff-01 |
-| clean read latency | at most 4 cycles | 4 | signoff-01 bench |
-| corrected read latency | at most 11 cycles | 10 | signoff-01 bench |
-| read throughput | 1,000 lines per kcycle | 1,000 | signoff-01 bench (workload) |
-| write throughput (lines written on DFI) | 1,000 lines per kcycle | **999, open** | signoff-01 bench (workload) |
-| cells | about 50,000 planned, limit 100,000 | 83,588 synthesized, 105,159 placed with tree and hold buffers | signoff-01 |
-| utilization, core less keep-out | 50% base | 49.5% | floorplan check on route-04 |
-| utilization after the strip | at most 56% | 52.2% (router figures, not signed off) | route-04s |
-| SLVT share | at most 35% of cells | 15.3% | floorplan check on route-04 |
-| static IR drop | 3% per rail | VDD 1.39%, VSS 2.81% | signoff-01 |
-| routing layers | signal M1 to M7 | signal M2 to M7, supply on M8 and M9 | signoff-01 |
-| DRC, LVS, routing | no class beyond a stock block's | 0 deck violations, LVS by trace passes, 0 router markers | signoff-01 |
-| scan | full scan, 32 chains | 32 chains, longest 750 flops, all shifted in simulation | scan shift check on the placed netlist |
-| outline | 4 to 5 | 220 x 275 um (60,500 um2), keep-out 36.67 um square | signoff-01 |
-| power (workload, TT) | no limit | 114.1 mW, 64.8 mW in the SRAM macros (estimate: typical-only macro views) | signoff-01 |
+| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +23.9 ps | +33.2 ps |
+| hold at FF, both modes | 8 ps uncertainty | +5.0 ps | -1.4 ps |
+| clean / corrected read latency | at most 4 / 11 cycles | 4 / 10 (bench) | same netlist |
+| read and write throughput | 1,000 lines per kcycle each | 1,000 and 1,000 (763 of the writes from the fabric) | same netlist |
+| cells | about 50,000 planned, limit 100,000 | 83,265 synthesized, 102,622 placed | 104,137 placed |
+| utilization, core less keep-out | 50% base, at most 56% after the strip | 49.0% | 51.9% |
+| SLVT share | at most 35% of cells | 14.3% | 14.1% |
+| static IR drop, VDD and VSS | 3% per rail | 2.07% and 2.55% | 2.85% and 2.85% |
+| power on the workload at TT | no limit | 112.9 mW (64.9 in SRAMs, estimate) | 113.6 mW |
+| outline | 4 to 5, strip 5% lower | 220 x 275 um, 60,500 um2 | 220 x 261.25 um, 57,475 um2 |
+| scan | full scan, 32 chains | 31 chains of 746 or 747 flops and one of 92, all shifted in simulation | the base's chains, same order |
+| equivalence to the RTL, and between the revisions | proved | proved by the sign-off (rtl and equiv passed) | proved by the sign-off (rtl and equiv passed); routed netlist equal to the base's |
+| pins against the base | west, east, south same; north same x, 13.75 um lower | | passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower |
+| DRC, LVS, routing | no class beyond a stock block's | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers |
 
-Paths through the SRAM macros rest on their typical-only timing views, so those slacks are estimates.
-The per-unit cell counts and every run are in `runs/`.
+SRAM power uses 5 mW for each 64x256 macro and 2 mW for each other macro, from the specification's
+limits (`power.macro_mw`), added to the macros' own Liberty power in the power and IR-drop analysis.
+The run records and the table of runs are in `runs/`.
 
 ## Building and testing
 
@@ -76,20 +82,23 @@ The test command, run by `.ci/run` on every landing, is
 It runs the sign-off command on the sources (`signoff run signoff/dddc.toml --only
 lock,design,bench,mutants,coverage`), the flow through placement with its own stops (an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply), the equivalence
-proof of the placed netlist against the RTL, the early sign-off of the placed DEF, the floorplan and
-scan check with its bad case, the four-state reset check and the scan shift check on the placed
-netlist.
+proof of the placed netlist against the synthesized netlist (`make equivalence-synthesis`; the proof against the RTL, `make equivalence`, is open and runs outside CI), the early sign-off of the placed DEF, the floorplan and
+scan check, the four-state reset check and the scan shift check on the placed netlist, the pin
+comparison of the two outlines' floorplans, and the bad cases of the project's checks.
 
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow's stages, each saving its database under `build/flow/base` (`VARIANT=strip` for the second outline) |
-| `make signoff` | rebuilds the base outline to GDS and runs the whole sign-off and the floorplan check on it |
-| `make views` | the hand-off views of the routed outline in its build folder's `views/` |
+| `make signoff` | rebuilds both outlines from one netlist to GDS, runs the whole sign-off of each with `--record` (`RELEASE=1` adds `--release`), and the project's checks: floorplan and scan, four-state reset, scan shift, views and top-level reading, and for the second revision pin comparison, chain order and netlist equivalence |
+| `make views` | the hand-off views of an outline (`VARIANT=base` or `strip`): GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, routed netlist, SDC of both modes |
+| `make picture`, `make congestion-picture` | the layout picture in `doc/images/` and the congestion picture of the last global route in `runs/images/` |
+| `make hold-buffers` | the hold buffers of a routed outline by class and stage |
 | `make fourstate`, `make scan-shift` | the project's four-state reset check and scan shift check (with `-bad` targets that must fail) |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make model-reference` | the reference model's self-check |
 
-`build/` is best a link to a scratch folder; nothing under it is committed.
+`build/` is best a link to a scratch folder; nothing under it is committed. A stage reruns when the
+content of its inputs or settings changes, not their dates (`scripts/stamp.py`).
 
 ## What is needed
 
@@ -97,7 +106,8 @@ netlist.
   off.
 - The synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
   with their versions and the steps each one runs.
-- OpenROAD (pictures), KLayout with its Python module (GDS merge), Verilator, Python 3 and GNU make.
+- OpenROAD (pictures), ImageMagick (picture palettes), KLayout with its Python module (GDS merge),
+  Verilator, Python 3 and GNU make.
 - The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), from which the flow reads
   the libraries, LEF and macro views at run time.
 
@@ -113,6 +123,6 @@ netlist.
 | `flow/` | the layout stages: floorplan, pins, power grid, scan, placement, clock tree, routing, final |
 | `scripts/` | floorplan and scan check, scan shift bench writer, cell counts, GDS merge, picture, bump sources |
 | `tools/` | everything that names the team's tools: make include, synthesis script, simulation and equivalence wrappers |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configuration of each outline over a shared file, the specification's locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |

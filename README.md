@@ -38,8 +38,8 @@ Known weaknesses:
   `route-05s`), because at its height each rail's nearest bump row is about 43 um from one edge.
   Two extra M9 strap sets of the grid land nowhere and could feed those corners; that was not tried.
 - Two mutants in control logic survived in `signoff-02` (18 of 20 caught). One, in the mark manager's
-  event queue count, is caught by a bench case added after those runs (seen failing with the mutant
-  applied by hand); no mutants run has been made since. The other (`reg_done` stuck at 1 in the APB
+  event queue count, is caught by a bench case added after those runs: the mutants run of the CI check on commit
+  448d86d caught 19 of 20 in control logic. The other (`reg_done` stuck at 1 in the APB
   bridge's response logic)
   changes no value at the ports when worked through by hand, since the response words it reloads take
   their final values at the same edge as before, so no bench check can catch it; sign-off's proof of

@@ -15,6 +15,7 @@ CTS = $(RUN)/4_cts
 SCAN_HOLD = $(RUN)/4_2_scan_hold
 GLOBAL_ROUTE = $(RUN)/5_1_grt
 ROUTE = $(RUN)/5_2_route
+ECO = $(RUN)/5_3_eco
 FINAL = $(RUN)/6_final
 PICTURE = doc/images/$(DESIGN)_$(VARIANT).png
 CONGESTION_PICTURE = runs/images/$(DESIGN)_$(VARIANT)_congestion.png
@@ -65,6 +66,9 @@ global_route_settings = $(layout_settings)
 route_files = flow/read_corners.tcl flow/detail_route.tcl flow/checks.tcl $(FUNC_SDC) $(ROUTE_REPAIR_HOOK)
 route_settings = $(layout_settings)
 
+eco_files = flow/eco.tcl flow/checks.tcl $(FUNC_SDC) $(ECO_REPAIR_HOOK)
+eco_settings = $(layout_settings) FAST_LIBS ECO_HOLD_MARGIN
+
 final_files = flow/read_corners.tcl flow/final.tcl flow/checks.tcl $(FUNC_SDC)
 final_settings = $(layout_settings)
 
@@ -81,7 +85,7 @@ views_files = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 views_settings = $(layout_settings) VIEW_CORNERS corner_libs MACRO_LIBS
 
 # stamps, rewritten by scripts/stamp.py only when a stage's inputs change
-STAGES = synth floorplan place cts scan_hold global_route route final gds picture congestion views
+STAGES = synth floorplan place cts scan_hold global_route route eco final gds picture congestion views
 STAMP_MANIFEST = $(RUN)/stamps.manifest
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 stamp_folder = $(if $(filter synth,$(1)),$(SYNTH_DIR),$(RUN))
@@ -105,7 +109,7 @@ endif
 # after a clean in the same call the stamps are gone, and their stages run
 $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
-.PHONY: synth floorplan place cts grt route final picture congestion-picture views pin-compare pin-compare-bad pin-tables \
+.PHONY: synth floorplan place cts grt route eco final picture congestion-picture views pin-compare pin-compare-bad pin-tables \
   chain-order netlist-equivalence netlist-equivalence-bad bench equivalence equivalence-synthesis early check check-bad-case ci ci-flow \
   check-views check-views-bad top-read top-read-bad hold-buffers signoff signoff-outline signoff-run check-final clean
 
@@ -115,6 +119,7 @@ place: $(PLACE).odb
 cts: $(CTS).odb
 grt: $(GLOBAL_ROUTE).odb
 route: $(ROUTE).odb
+eco: $(ECO).odb
 final: $(FINAL).gds
 picture: $(PICTURE)
 congestion-picture: $(CONGESTION_PICTURE)
@@ -148,8 +153,11 @@ $(GLOBAL_ROUTE).odb: $(SCAN_HOLD).odb $(call stamp,global_route) | $(global_rout
 $(ROUTE).odb: $(GLOBAL_ROUTE).odb $(call stamp,route) | $(route_files)
 	IN=$(GLOBAL_ROUTE) OUT=$(ROUTE) $(call run_layout,flow/detail_route.tcl,$(ROUTE))
 
-$(FINAL).def: $(ROUTE).odb $(call stamp,final) | $(final_files)
-	IN=$(ROUTE) OUT=$(FINAL) $(call run_layout,flow/final.tcl,$(FINAL))
+$(ECO).odb: $(ROUTE).odb $(call stamp,eco) | $(eco_files)
+	IN=$(ROUTE) OUT=$(ECO) $(call run_layout,flow/eco.tcl,$(ECO))
+
+$(FINAL).def: $(ECO).odb $(call stamp,final) | $(final_files)
+	IN=$(ECO) OUT=$(FINAL) $(call run_layout,flow/final.tcl,$(FINAL))
 
 # the cells' layouts merged into the routed DEF; the srams have no layout and stay as boxes
 $(FINAL).gds: $(FINAL).def $(call stamp,gds) | $(gds_files)
@@ -275,7 +283,7 @@ ci-flow:
 	status=0; \
 	$(MAKE) place || status=1; \
 	$(MAKE) -k -j 2 equivalence-synthesis early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
-	  pin-compare-bad check-views-bad top-read-bad || status=1; \
+	  pin-compare-bad check-views-bad top-read-bad port-buffers-bad || status=1; \
 	$(MAKE) floorplan VARIANT=strip || status=1; \
 	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def || status=1; \
 	exit $$status

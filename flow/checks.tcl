@@ -70,3 +70,30 @@ proc check_endpoints {} {
   }
   puts "check: every endpoint constrained"
 }
+
+# signal ports whose net reaches logic other than buffers and registers; clocks and test controls are left out
+proc bare_port_nets {skip} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $skip || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|HB|SDF|DFF)} [$master getName]]} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc check_port_buffers {skip} {
+  set bare [bare_port_nets $skip]
+  if {[llength $bare]} {
+    error "ports meet logic without a buffer: $bare"
+  }
+  puts "check: every port meets a buffer or a register"
+}

@@ -42,5 +42,8 @@ PYTHON_EXE ?= python3
 # slow three-input XOR in the encoder's parity trees
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* FAx1*
 
-export DESIGN VARIANT THREADS PLATFORM_DIR
+# hold slack that the last repair on the routed layout aims for at the fast corner, in ps
+ECO_HOLD_MARGIN = 2
+
+export DESIGN VARIANT THREADS PLATFORM_DIR ECO_HOLD_MARGIN
 export SLOW_LIBS FAST_LIBS RVT_SEQ_LIB TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE

@@ -26,9 +26,10 @@ write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_verilog $::env(OUT).v
 
-# reports on extracted wires. This extraction reads hold into the srams about 40 ps lower than the
-# sign-off's own, so a miss there is checked with the sign-off before it is repaired.
+# reports on extracted wires, which timing sees only once they are read back
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT).spef
+read_spef $::env(OUT).spef
 report_clock_skew -digits 1
 report_design_area
 report_worst_slack -max -digits 1

@@ -18,6 +18,16 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Setup repair can take a port's buffer out, and took the same one out again after the clock tree.
+# A port that meets logic directly gets a buffer again, which later repairs must leave in place.
+foreach net [bare_port_nets {clk pclk scan_en test_mode}] {
+  set buffer [insert_buffer -net $net -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer]
+  if {![catch {$buffer getName} name]} {
+    set buffer $name
+  }
+  set_dont_touch [get_cells $buffer]
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -25,6 +35,7 @@ global_connect
 check_macros
 check_supplies
 check_endpoints
+check_port_buffers {clk pclk scan_en test_mode}
 
 # reports
 estimate_parasitics -placement

@@ -50,3 +50,11 @@ scan-shift-bad:
 	test "$$(grep -c ' pass$$' $(SCAN_BAD)/run.log)" -eq 30
 
 .PHONY: fourstate fourstate-bad scan-shift scan-shift-bad
+
+# the port check must name the one input that meets logic directly, and pass the buffered, registered and clock ports
+port-buffers-bad:
+	mkdir -p $(CHECKS)
+	! CASE=tests/cases/port_buffers_bad.def $(call run_layout,tests/port_buffers.tcl,$(CHECKS)/port_buffers_bad)
+	grep -q "ports meet logic without a buffer: bare_in$$" $(CHECKS)/port_buffers_bad.log
+
+.PHONY: port-buffers-bad

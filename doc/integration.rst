@@ -397,57 +397,62 @@ TT on the activity of the sustained workload.
      - Run
    * - sign-off verdict
      - PASS
-     - FAIL
-     - signoff-02, signoff-02s
+     - PASS
+     - signoff-03, signoff-03s
    * - worst setup slack, functional mode at SS (ps)
      - +23.9
-     - +33.2
-     - signoff-02, signoff-02s
+     - +19.9
+     - signoff-03, signoff-03s
    * - worst hold slack at FF, both modes (ps)
-     - +5.0
-     - -1.4
-     - signoff-02, signoff-02s
+     - +6.8
+     - +8.5
+     - signoff-03, signoff-03s
    * - static IR drop on ``VDD``, at most 3% (%)
      - 2.07
      - 2.85
-     - signoff-02, signoff-02s
+     - signoff-03, signoff-03s
    * - static IR drop on ``VSS``, at most 3% (%)
      - 2.55
      - 2.85
-     - signoff-02, signoff-02s
+     - signoff-03, signoff-03s
    * - power (mW)
      - 112.9
-     - 113.6
-     - signoff-02, signoff-02s
+     - 113.5
+     - signoff-03, signoff-03s
    * - power in the SRAM macros (mW)
      - 64.9
      - 64.9
-     - signoff-02, signoff-02s
+     - signoff-03, signoff-03s
    * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
        most 56% second revision (%)
      - 49.0
-     - 51.9
-     - signoff-02, signoff-02s
+     - 52.0
+     - signoff-03, signoff-03s
    * - placed cells, with the tree and repair buffers (83,256 synthesized, at most 100,000)
-     - 102,622
-     - 104,137
-     - signoff-02, signoff-02s
+     - 102,625
+     - 104,529
+     - signoff-03, signoff-03s
    * - equivalence of the routed netlist with the RTL
-     - proved by the sign-off (rtl and equiv passed)
-     - proved by the sign-off (rtl and equiv passed)
-     - signoff-02, signoff-02s
+     - sign-off rtl check passed: all 1,258 outputs and 22,911 of 23,247 register states proved, no difference in 64 random runs
+     - sign-off rtl check passed: all 1,258 outputs and 22,896 of 23,247 register states proved, no difference in 64 random runs
+     - signoff-03, signoff-03s
    * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
      - reference
-     - equal, register by register with scan_en low (make netlist-equivalence, 4 s)
-     - signoff-02s
+     - equal, register by register with scan_en low (make netlist-equivalence, 5.5 s)
+     - signoff-03s
    * - scan chains the same as the base's
      - reference
      - the base's, flop for flop (make chain-order)
-     - signoff-02s
+     - signoff-03s
    * - pin comparison with the base
      - reference
      - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower
-     - signoff-02s
+     - signoff-03s
+   * - boundary slack from the Liberty views against flat timing of a small top level,
+       largest difference, tolerance 10 ps (ps)
+     - setup 2.1, hold 1.3
+     - setup 3.3, hold 2.6
+     - make top-read in the make signoff of signoff-03
 
 
 Known limits
@@ -463,9 +468,6 @@ Known limits
 * The Liberty writer leaves out exceptions given with ``-through`` or ``-to``, so the model can
   be tighter than the block.
 * The bump maps are assumed, not the chip's. A different map needs a new IR run.
-* The write throughput goal of one line per cycle on DFI is not yet met and stands in the
-  sign-off's pending list. A write-back costs one cycle of fabric acceptance, and a hard-failed
-  device that is not yet marked can make every line a write-back, so fabric writes then wait
-  until the device is marked or its count saturates.
-* The RTL's immediate assertions can fire at the first clock edge, before reset acts, when a
-  simulation starts from a random two-state state. The netlists carry no assertions.
+* A hard-failed device that is not yet marked can make every line a write-back, and each
+  write-back costs the fabric one cycle of acceptance, so fabric writes then wait until the
+  device is marked or its count saturates.

@@ -29,6 +29,10 @@ route-06     base      routed     +23.9      0           +5.0      0          0 
 route-06s    strip     routed     +27.2      0           +5.5      0          0          28,619
 signoff-02   base      signed     +23.9      0           +5.0      0          0          28,509
 signoff-02s  strip     signed     +33.2      0           -1.4      0          0          28,619
+route-07     base      routed     +23.9      0           +6.8      0          0          28,509
+route-07s    strip     routed     +19.9      0           +8.5      0          0          28,652
+signoff-03   base      signed     +23.9      0           +6.8      0          0          28,509
+signoff-03s  strip     signed     +19.9      0           +8.5      0          0          28,652
 ===========  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -39,7 +43,8 @@ on). Area is that of the cells, taps and macros before fill. ``route-04s`` is th
 outline built by the same flow from the same netlist, with the router's own slack figures, since no
 sign-off configuration of the strip existed then. ``route-05s`` and ``route-06s`` also give the
 router's figures, and ``route-05`` and ``route-06`` the sign-off's slack check alone
-(``route-06-closure.rst``).
+(``route-06-closure.rst``). ``route-07`` and ``route-07s`` add the hold ECO stage and give the
+figures of their whole sign-off runs ``signoff-03`` and ``signoff-03s``.
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
 that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
@@ -68,6 +73,10 @@ Records
 - ``route-06-closure.rst``: the write-back store change after the freeze and its netlist, both
   outlines from that netlist with the base's chain order, the hold buffers by class and the clock
   tree change that cut them, the supply pins and the bump maps derived from each outline.
+- ``route-07-eco.rst``: the port buffer that setup repair took out, the 7 ps gap in the port budgets'
+  reference between the router and the sign-off, and the hold ECO stage on the routed layout.
+- ``signoff-03-whole.rst``: the whole sign-off runs of both outlines after the ECO, with ``--record``:
+  SIGNOFF PASS for both, and the project's checks on both.
 - ``signoff-02-whole.rst``: the whole sign-off runs of both outlines from one netlist, with
   ``--record``: SIGNOFF PASS for the base, and two misses for the second revision.
 - ``signoff-01-whole.rst``: the first whole sign-off run to its end, on ``route-04`` rebuilt in a build

@@ -5,15 +5,15 @@ dddc-base,bench_cycles,5476
 dddc-base,bench_fabric_write_lines_per_kcycle,763
 dddc-base,bench_read_lines_per_kcycle,1000
 dddc-base,bench_write_lines_per_kcycle,1000
-dddc-base,cell_area_um2,16845.7
+dddc-base,cell_area_um2,16846
 dddc-base,core_area_um2,59403.9
 dddc-base,die_area_um2,60500
 dddc-base,excepted_endpoints,3342
 dddc-base,exceptions,21
-dddc-base,hold_slack_ns,0.004979
+dddc-base,hold_slack_ns,0.006761
 dddc-base,max_delays_ns,10.889
 dddc-base,period_ns,0.889
-dddc-base,power_mw,112.945
+dddc-base,power_mw,112.946
 dddc-base,setup_slack_ns,0.023921
 dddc-base,synth_cells,83256
 dddc-base,timed_endpoints,99709
@@ -24,16 +24,16 @@ dddc-strip,bench_cycles,5476
 dddc-strip,bench_fabric_write_lines_per_kcycle,763
 dddc-strip,bench_read_lines_per_kcycle,1000
 dddc-strip,bench_write_lines_per_kcycle,1000
-dddc-strip,cell_area_um2,16965.1
+dddc-strip,cell_area_um2,16997.8
 dddc-strip,core_area_um2,56404.3
 dddc-strip,die_area_um2,57475
 dddc-strip,excepted_endpoints,3342
 dddc-strip,exceptions,21
-dddc-strip,hold_slack_ns,-0.001406
+dddc-strip,hold_slack_ns,0.008543
 dddc-strip,max_delays_ns,10.889
 dddc-strip,period_ns,0.889
-dddc-strip,power_mw,113.554
-dddc-strip,setup_slack_ns,0.033233
+dddc-strip,power_mw,113.546
+dddc-strip,setup_slack_ns,0.019898
 dddc-strip,synth_cells,83256
 dddc-strip,timed_endpoints,99709
-dddc-strip,wire_length_um,1.15031e+06
+dddc-strip,wire_length_um,1.14861e+06

@@ -13,39 +13,51 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 
 ## Status
 
-The base outline is **signed off**: its whole run `signoff-02` gives SIGNOFF PASS (27 checks passed, the rest not applicable; the lock check had no locked folder beside the clone and passes in the checkout), and the project's own checks pass on it. The second revision is **not signed off**: its whole run `signoff-02s` failed hold at FF by 1.4 ps on one input-port endpoint and one port without a buffer (`cmd_scrub_ready`), both in `signoff/pending`, while the project's checks pass on it. No `signoff run --release` was made, so there is no release 1.0 and no tag.
+Both outlines are **signed off**: the whole runs `signoff-03` (base) and `signoff-03s` (second
+revision) give SIGNOFF PASS (27 and 28 checks passed, the rest not applicable; the lock check had no
+locked folder beside the clone and passes in the checkout), and the project's own checks pass on
+both. The release runs (`signoff run --release`) and the `v1.0` tag follow from this commit's records.
 
-Figures below come from the whole sign-off runs `signoff-02` (base) and `signoff-02s` (second
-revision) with `--record`, made on a clean clone of commit c7b1ef7 after its `make signoff` had rebuilt
-both outlines from an empty build folder and passed the project's checks, unless another run is named
-(`runs/signoff-02-whole.rst`). Later commits change the bench (one added case), the CI's equivalence
-step, the documents and the records, not the RTL, constraints or flow. Both outlines are built from one synthesized netlist (sha256 1fa7edc1...) of the RTL frozen
-again at commit b74456c, after the write-back store change that the failed throughput goal of
-`signoff-01` called for (`runs/route-06-closure.rst`).
+Figures below come from `signoff-03` and `signoff-03s`, whole runs with `--record` made by
+`make signoff` on a clean clone of commit 64d8541 with an empty build folder, which synthesized the
+RTL, laid out both outlines, signed off each and ran the project's checks in 93 minutes
+(`runs/signoff-03-whole.rst`), unless another run is named. Later commits change only the documents
+and the records. Both outlines are built from one synthesized netlist (sha256 1fa7edc1...) of the
+RTL frozen again at commit b74456c, after the write-back store change that the failed throughput
+goal of `signoff-01` called for (`runs/route-06-closure.rst`). The second revision's two misses of
+`signoff-02s` were taken at their cause and by a hold ECO stage on the routed layout
+(`runs/route-07-eco.rst`).
 
 - Closed: the specification, interface and review table (`doc/`), the reference model and the two
   Murphi protocol models, the RTL, the testbench (12 runs, among them a reset from a random two-state
   start), the write throughput goal (1,000 DFI writes per kcycle), constraints for both modes, the
   flow to GDS for both outlines with the second revision keeping the base's scan chains flop for flop,
-  the bump map of each outline derived from its outline, make stages that follow their inputs'
-  content, the pin comparison of the two revisions, the equivalence of their routed netlists, the
-  hand-off views of each outline with their checks and a top-level reading of them.
-- Open: the second revision's two sign-off misses (an ECO on its routed layout, not started); the release runs and the `v1.0` tag; the equivalence checker's proof of the placed netlist against the RTL (`make equivalence`), which has ended undecided since the write-back change in every setting tried (up to 28 minutes, 12,842 registers without a partner), so CI now proves the placed netlist against the synthesized one instead, while the sign-off's `rtl` check proves the final netlists of both outlines equal to the RTL; the IR-drop margin of the second revision.
+  the hold ECO stage and the kept port buffers, the bump map of each outline derived from its
+  outline, make stages that follow their inputs' content, the pin comparison of the two revisions,
+  the equivalence of their routed netlists, the hand-off views of each outline with their checks and
+  a top-level reading of them.
+- Open: the equivalence checker's proof of the placed netlist against the RTL (`make equivalence`),
+  which has ended undecided since the write-back change in every setting tried (up to 28 minutes,
+  12,842 registers without a partner), so CI proves the placed netlist against the synthesized one
+  instead, while the sign-off's `rtl` check passes on the final netlists of both outlines; the
+  IR-drop margin of the second revision.
 
 Known weaknesses:
 
-- The second revision keeps only 0.14 points of IR-drop margin on each rail (2.86% of 3% in run
-  `route-05s`), because at its height each rail's nearest bump row is about 43 um from one edge.
+- The second revision keeps only 0.15 points of IR-drop margin on each rail (2.85% of 3% in run
+  `signoff-03s`), because at its height each rail's nearest bump row is about 43 um from one edge.
   Two extra M9 strap sets of the grid land nowhere and could feed those corners; that was not tried.
-- Two mutants in control logic survived in `signoff-02` (18 of 20 caught). One, in the mark manager's
-  event queue count, is caught by a bench case added after those runs: the mutants run of the CI check on commit
-  448d86d caught 19 of 20 in control logic. The other (`reg_done` stuck at 1 in the APB
-  bridge's response logic)
-  changes no value at the ports when worked through by hand, since the response words it reloads take
-  their final values at the same edge as before, so no bench check can catch it; sign-off's proof of
-  it ended undecided.
-- Hold at FF stays a few picoseconds above zero, and about 6,300 hold buffers remain, mostly on input
-  ports, whose minimum input delay of 0 the constraints fix.
+- One mutant in control logic survives (19 of 20 caught in `signoff-03` and `signoff-03s`):
+  `reg_done` stuck at 1 in the APB bridge's response logic changes no value at the ports when worked
+  through by hand, since the response words it reloads take their final values at the same edge as
+  before, so no bench check can catch it; sign-off's proof of it ended undecided.
+- The sign-off's `rtl` check proves all 1,258 outputs but leaves 336 (base) and 351 (second revision)
+  of 23,247 register next states to its 64 random runs, which found no difference.
+- The port budgets' reference register is read about 1 to 7 ps apart by the router and by the
+  sign-off, depending on the layout, so the ECO stage repairs the `clk` ports' hold 8 ps early
+  (`runs/route-07-eco.rst`). A layout whose gap exceeds 10 ps would need a larger margin.
+- About 6,300 hold buffers remain in the base, mostly on input ports, whose minimum input delay of 0
+  the constraints fix.
 - The sign-off's `frozen` check holds the second revision's ports and pin order only; its logic item
   fails on the router's restructuring, and the project's netlist equivalence stands in for it.
 - SRAM paths and power rest on typical-only macro views, so those figures are estimates.
@@ -54,18 +66,18 @@ Known weaknesses:
 
 | target | limit | base | second revision |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +23.9 ps | +33.2 ps |
-| hold at FF, both modes | 8 ps uncertainty | +5.0 ps | -1.4 ps |
+| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +23.9 ps | +19.9 ps |
+| hold at FF, both modes | 8 ps uncertainty | +6.8 ps | +8.5 ps |
 | clean / corrected read latency | at most 4 / 11 cycles | 4 / 10 (bench) | same netlist |
 | read and write throughput | 1,000 lines per kcycle each | 1,000 and 1,000 (763 of the writes from the fabric) | same netlist |
-| cells | about 50,000 planned, limit 100,000 | 83,265 synthesized, 102,622 placed | 104,137 placed |
-| utilization, core less keep-out | 50% base, at most 56% after the strip | 49.0% | 51.9% |
+| cells | about 50,000 planned, limit 100,000 | 83,256 synthesized, 102,625 placed | 104,529 placed |
+| utilization, core less keep-out | 50% base, at most 56% after the strip | 49.0% | 52.0% |
 | SLVT share | at most 35% of cells | 14.3% | 14.1% |
 | static IR drop, VDD and VSS | 3% per rail | 2.07% and 2.55% | 2.85% and 2.85% |
-| power on the workload at TT | no limit | 112.9 mW (64.9 in SRAMs, estimate) | 113.6 mW |
+| power on the workload at TT | no limit | 112.9 mW (64.9 in SRAMs, estimate) | 113.5 mW |
 | outline | 4 to 5, strip 5% lower | 220 x 275 um, 60,500 um2 | 220 x 261.25 um, 57,475 um2 |
 | scan | full scan, 32 chains | 31 chains of 746 or 747 flops and one of 92, all shifted in simulation | the base's chains, same order |
-| equivalence to the RTL, and between the revisions | proved | proved by the sign-off (rtl and equiv passed) | proved by the sign-off (rtl and equiv passed); routed netlist equal to the base's |
+| equivalence to the RTL, and between the revisions | proved | sign-off rtl and equiv checks passed | sign-off rtl and equiv checks passed; routed netlist equal to the base's (5.5 s) |
 | pins against the base | west, east, south same; north same x, 13.75 um lower | | passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower |
 | DRC, LVS, routing | no class beyond a stock block's | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers |
 
@@ -88,12 +100,13 @@ comparison of the two outlines' floorplans, and the bad cases of the project's c
 
 | target | does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow's stages, each saving its database under `build/flow/base` (`VARIANT=strip` for the second outline) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow's stages, each saving its database under `build/flow/base` (`VARIANT=strip` for the second outline) |
 | `make signoff` | rebuilds both outlines from one netlist to GDS, runs the whole sign-off of each with `--record` (`RELEASE=1` adds `--release`), and the project's checks: floorplan and scan, four-state reset, scan shift, views and top-level reading, and for the second revision pin comparison, chain order and netlist equivalence |
 | `make views` | the hand-off views of an outline (`VARIANT=base` or `strip`): GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, routed netlist, SDC of both modes |
 | `make picture`, `make congestion-picture` | the layout picture in `doc/images/` and the congestion picture of the last global route in `runs/images/` |
 | `make hold-buffers` | the hold buffers of a routed outline by class and stage |
 | `make fourstate`, `make scan-shift` | the project's four-state reset check and scan shift check (with `-bad` targets that must fail) |
+| `make port-buffers-bad` | the flow's port buffer check on a small case, which it must refuse |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make model-reference` | the reference model's self-check |
 
@@ -120,7 +133,7 @@ content of its inputs or settings changes, not their dates (`scripts/stamp.py`).
 | `tests/` | unit benches, the four-state reset bench, vectors from the reference model (`tests/cases/`) |
 | `model/` | the Python reference model of the code, the vector generator and the Murphi protocol models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | the layout stages: floorplan, pins, power grid, scan, placement, clock tree, routing, final |
+| `flow/` | the layout stages: floorplan, pins, power grid, scan, placement, clock tree, routing, hold ECO, final |
 | `scripts/` | floorplan and scan check, scan shift bench writer, cell counts, GDS merge, picture, bump sources |
 | `tools/` | everything that names the team's tools: make include, synthesis script, simulation and equivalence wrappers |
 | `signoff/` | the sign-off configuration of each outline over a shared file, the specification's locked limits and the pending list |

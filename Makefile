@@ -110,7 +110,7 @@ endif
 $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
 .PHONY: synth floorplan place cts grt route eco final picture congestion-picture views pin-compare pin-compare-bad pin-tables \
-  chain-order netlist-equivalence netlist-equivalence-bad bench equivalence equivalence-synthesis early check check-bad-case ci ci-flow \
+  chain-order netlist-equivalence netlist-equivalence-bad bench equivalence equivalence-bad equivalence-synthesis early check check-bad-case ci ci-flow \
   check-views check-views-bad top-read top-read-bad hold-buffers signoff signoff-outline signoff-run check-final clean
 
 synth: $(NETLIST)
@@ -252,9 +252,23 @@ equivalence-synthesis: $(PLACE).odb
 	python3 tools/drop_port.py scan_out < $(PLACE).v > $(RUN)/equivalence_synthesis/placed.v
 	$(call run_netlist_equivalence,$(RUN)/equivalence_synthesis/synthesized.v,$(RUN)/equivalence_synthesis/placed.v,$(RUN)/equivalence_synthesis/proof)
 
-equivalence: $(PLACE).odb
-	STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(PLACE).v,$(RUN)/equivalence,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))
+# the synthesized netlist against the RTL from reset, in functional mode; equivalence-synthesis carries
+# the proof on to the placed netlist
+equivalence: $(NETLIST)
+	STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(NETLIST),$(RUN)/equivalence,$(addprefix $(SNAPSHOT)/,$(RTL_FILES)))
 	for file in $(RTL_FILES); do cmp $$file $(SNAPSHOT)/$$file || exit 1; done
+
+# The proof must refuse the synthesized netlist with the inverter that drives irq_ce turned into a
+# buffer. A fault deep in the datapath (the first AND2x2 turned into an OR2x2) was still unsettled
+# after 27 minutes, so the case sits at a port.
+equivalence-bad: $(NETLIST)
+	mkdir -p $(RUN)/equivalence_bad
+	python3 -c "import re, sys; text, count = re.subn(r'INVx\w+(\s+\S+\s*\(\s*\.Y\(irq_ce\))', r'BUFx2_ASAP7_75t_L\1', sys.stdin.read()); \
+	  sys.stdout.write(text) if count == 1 else sys.exit('no single inverter drives irq_ce')" \
+	  < $(NETLIST) > $(RUN)/equivalence_bad/candidate.v
+	! STAGES=$(SYNTH_DIR)/stages $(call run_equivalence,$(RUN)/equivalence_bad/candidate.v,$(RUN)/equivalence_bad/proof,$(addprefix $(SNAPSHOT)/,$(RTL_FILES))) \
+	  > $(RUN)/equivalence_bad.txt
+	grep -q 'NOT-EQUIVALENT (exit 1)' $(RUN)/equivalence_bad.txt
 
 early: $(PLACE).odb
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --early $(PLACE).def
@@ -283,7 +297,7 @@ ci-flow:
 	status=0; \
 	$(MAKE) place || status=1; \
 	$(MAKE) -k -j 2 equivalence-synthesis early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
-	  pin-compare-bad check-views-bad top-read-bad port-buffers-bad || status=1; \
+	  pin-compare-bad check-views-bad top-read-bad port-buffers-bad equivalence equivalence-bad || status=1; \
 	$(MAKE) floorplan VARIANT=strip || status=1; \
 	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def || status=1; \
 	exit $$status
@@ -343,9 +357,10 @@ chain-order:
 	cmp $(BUILD)/base/4_cts.chains $(CTS).chains
 	@echo "chain order: the chains of $(VARIANT) equal the base's"
 
-# RELEASE=1 holds each run to the release bars, with nothing open
+# RELEASE=1 holds each run to the release bars, with nothing open. A release run compares its figures
+# with the committed record and can't write it, so it replaces --record.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --record $(if $(RELEASE),--release)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) $(if $(RELEASE),--release,--record)
 
 check-final: $(FINAL).def
 	python3 scripts/check_floorplan.py --def $(FINAL).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)

@@ -101,7 +101,7 @@ comparison of the two outlines' floorplans, and the bad cases of the project's c
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow's stages, each saving its database under `build/flow/base` (`VARIANT=strip` for the second outline) |
-| `make signoff` | rebuilds both outlines from one netlist to GDS, runs the whole sign-off of each with `--record` (`RELEASE=1` adds `--release`), and the project's checks: floorplan and scan, four-state reset, scan shift, views and top-level reading, and for the second revision pin comparison, chain order and netlist equivalence |
+| `make signoff` | rebuilds both outlines from one netlist to GDS, runs the whole sign-off of each with `--record` (with `RELEASE=1`, with `--release` against the committed record instead), and the project's checks: floorplan and scan, four-state reset, scan shift, views and top-level reading, and for the second revision pin comparison, chain order and netlist equivalence |
 | `make views` | the hand-off views of an outline (`VARIANT=base` or `strip`): GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, routed netlist, SDC of both modes |
 | `make picture`, `make congestion-picture` | the layout picture in `doc/images/` and the congestion picture of the last global route in `runs/images/` |
 | `make hold-buffers` | the hold buffers of a routed outline by class and stage |

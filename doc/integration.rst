@@ -395,10 +395,10 @@ TT on the activity of the sustained workload.
      - Base
      - Second revision
      - Run
-   * - sign-off verdict
+   * - sign-off verdict, recorded and release runs
      - PASS
      - PASS
-     - signoff-03, signoff-03s
+     - signoff-03, signoff-03s, release-1.0, release-1.0s
    * - worst setup slack, functional mode at SS (ps)
      - +23.9
      - +19.9

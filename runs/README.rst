@@ -6,34 +6,36 @@ flops, clock gates, 5% derates and 27 ps of setup uncertainty. Before the clock 
 ideal, so hold is the slack at SS with ideal clocks and says little. Area is that of the standard cells,
 taps and macros as placed. Overflow and DRC count wait for global and detailed routing.
 
-===========  ========  =========  =========  ==========  ========  =========  =========  ======================
-Run          Outline   Stage      WNS (ps)   TNS (ps)    Hold      Overflow   DRC        Area (um2)
-===========  ========  =========  =========  ==========  ========  =========  =========  ======================
-place-01     base      placement  -76.2      -18,238.1   +6.1      not run    not run    27,375
-place-02     base      placement  -3.7       -4.5        +10.6     not run    not run    27,464
-place-03     base      placement  -76.6      -387.7      +10.5     not run    not run    27,469
-place-04     base      placement  0 (+26.1)  0           +10.5     not run    not run    27,634
-place-04s    strip     placement  0          0           +10.5     not run    not run    27,619
-place-05     base      placement  0          0           +10.5     not run    not run    27,618
-place-06     base      placement  0 (+14.0)  0           +8.2      not run    not run    27,556
-place-07     base      placement  0          0           +8.2      not run    not run    27,625
-route-01     base      routed     +22.3      0           -22.8     0          5          29,842
-route-02     base      routed     +26.4      0           -14.5     0          0          29,546
-route-03     base      routed     +22.6      0           +4.9      0          0          29,052
-route-04     base      routed     +26.9      0           +4.5      0          0          28,794
-route-04s    strip     routed     +35.8      0           +4.2      0          0          28,771
-signoff-01   base      signed     +26.9      0           +4.5      0          0          28,794
-route-05     base      routed     +15.8      0           +7.4      0          0          28,715
-route-05s    strip     routed     +25.4      0           +7.3      0          0          28,826
-route-06     base      routed     +23.9      0           +5.0      0          0          28,509
-route-06s    strip     routed     +27.2      0           +5.5      0          0          28,619
-signoff-02   base      signed     +23.9      0           +5.0      0          0          28,509
-signoff-02s  strip     signed     +33.2      0           -1.4      0          0          28,619
-route-07     base      routed     +23.9      0           +6.8      0          0          28,509
-route-07s    strip     routed     +19.9      0           +8.5      0          0          28,652
-signoff-03   base      signed     +23.9      0           +6.8      0          0          28,509
-signoff-03s  strip     signed     +19.9      0           +8.5      0          0          28,652
-===========  ========  =========  =========  ==========  ========  =========  =========  ======================
+============  ========  =========  =========  ==========  ========  =========  =========  ======================
+Run           Outline   Stage      WNS (ps)   TNS (ps)    Hold      Overflow   DRC        Area (um2)
+============  ========  =========  =========  ==========  ========  =========  =========  ======================
+place-01      base      placement  -76.2      -18,238.1   +6.1      not run    not run    27,375
+place-02      base      placement  -3.7       -4.5        +10.6     not run    not run    27,464
+place-03      base      placement  -76.6      -387.7      +10.5     not run    not run    27,469
+place-04      base      placement  0 (+26.1)  0           +10.5     not run    not run    27,634
+place-04s     strip     placement  0          0           +10.5     not run    not run    27,619
+place-05      base      placement  0          0           +10.5     not run    not run    27,618
+place-06      base      placement  0 (+14.0)  0           +8.2      not run    not run    27,556
+place-07      base      placement  0          0           +8.2      not run    not run    27,625
+route-01      base      routed     +22.3      0           -22.8     0          5          29,842
+route-02      base      routed     +26.4      0           -14.5     0          0          29,546
+route-03      base      routed     +22.6      0           +4.9      0          0          29,052
+route-04      base      routed     +26.9      0           +4.5      0          0          28,794
+route-04s     strip     routed     +35.8      0           +4.2      0          0          28,771
+signoff-01    base      signed     +26.9      0           +4.5      0          0          28,794
+route-05      base      routed     +15.8      0           +7.4      0          0          28,715
+route-05s     strip     routed     +25.4      0           +7.3      0          0          28,826
+route-06      base      routed     +23.9      0           +5.0      0          0          28,509
+route-06s     strip     routed     +27.2      0           +5.5      0          0          28,619
+signoff-02    base      signed     +23.9      0           +5.0      0          0          28,509
+signoff-02s   strip     signed     +33.2      0           -1.4      0          0          28,619
+route-07      base      routed     +23.9      0           +6.8      0          0          28,509
+route-07s     strip     routed     +19.9      0           +8.5      0          0          28,652
+signoff-03    base      signed     +23.9      0           +6.8      0          0          28,509
+signoff-03s   strip     signed     +19.9      0           +8.5      0          0          28,652
+release-1.0   base      released   +23.9      0           +6.8      0          0          28,509
+release-1.0s  strip     released   +19.9      0           +8.5      0          0          28,652
+============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
 over SS, TT and FF in both modes, with extracted parasitics and propagated clocks. Hold there is the
@@ -75,6 +77,8 @@ Records
   tree change that cut them, the supply pins and the bump maps derived from each outline.
 - ``route-07-eco.rst``: the port buffer that setup repair took out, the 7 ps gap in the port budgets'
   reference between the router and the sign-off, and the hold ECO stage on the routed layout.
+- ``release-1.0.rst``: the release runs of both outlines against the record of ``signoff-03`` and
+  ``signoff-03s``: SIGNOFF PASS for both.
 - ``signoff-03-whole.rst``: the whole sign-off runs of both outlines after the ECO, with ``--record``:
   SIGNOFF PASS for both, and the project's checks on both.
 - ``signoff-02-whole.rst``: the whole sign-off runs of both outlines from one netlist, with

@@ -13,20 +13,21 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 
 ## Status
 
-Both outlines are **signed off**: the whole runs `signoff-03` (base) and `signoff-03s` (second
-revision) give SIGNOFF PASS (27 and 28 checks passed, the rest not applicable; the lock check had no
-locked folder beside the clone and passes in the checkout), and the project's own checks pass on
-both. The release runs (`signoff run --release`) and the `v1.0` tag follow from this commit's records.
+Release 1.0 (tag `v1.0`): both outlines are **signed off**. The release runs `release-1.0` (base)
+and `release-1.0s` (second revision), `signoff run --release` against the committed record, give
+SIGNOFF PASS (28 and 29 checks passed, the rest not applicable; the lock check had no locked folder
+beside the clone and passes in the checkout), and the project's own checks pass on both.
 
-Figures below come from `signoff-03` and `signoff-03s`, whole runs with `--record` made by
-`make signoff` on a clean clone of commit 64d8541 with an empty build folder, which synthesized the
-RTL, laid out both outlines, signed off each and ran the project's checks in 93 minutes
-(`runs/signoff-03-whole.rst`), unless another run is named. Later commits change only the documents
-and the records. Both outlines are built from one synthesized netlist (sha256 1fa7edc1...) of the
-RTL frozen again at commit b74456c, after the write-back store change that the failed throughput
-goal of `signoff-01` called for (`runs/route-06-closure.rst`). The second revision's two misses of
-`signoff-02s` were taken at their cause and by a hold ECO stage on the routed layout
-(`runs/route-07-eco.rst`).
+Figures below come from those release runs, made in a clean clone at commit b302c46 after its
+`make signoff` had synthesized the RTL, laid out both outlines, run the recorded whole sign-offs
+`signoff-03` and `signoff-03s` and the project's checks in 93 minutes from an empty build folder
+(`runs/release-1.0.rst`, `runs/signoff-03-whole.rst`), unless another run is named. Later commits
+change the documents, the equivalence proof and the make targets' switches, not the RTL,
+constraints or layout flow. Both outlines are built from one synthesized netlist (sha256
+1fa7edc1...) of the RTL frozen again at commit b74456c, after the write-back store change that the
+failed throughput goal of `signoff-01` called for (`runs/route-06-closure.rst`). The second
+revision's two misses of `signoff-02s` were taken at their cause and by a hold ECO stage on the
+routed layout (`runs/route-07-eco.rst`).
 
 - Closed: the specification, interface and review table (`doc/`), the reference model and the two
   Murphi protocol models, the RTL, the testbench (12 runs, among them a reset from a random two-state
@@ -34,23 +35,24 @@ goal of `signoff-01` called for (`runs/route-06-closure.rst`). The second revisi
   flow to GDS for both outlines with the second revision keeping the base's scan chains flop for flop,
   the hold ECO stage and the kept port buffers, the bump map of each outline derived from its
   outline, make stages that follow their inputs' content, the pin comparison of the two revisions,
-  the equivalence of their routed netlists, the hand-off views of each outline with their checks and
-  a top-level reading of them.
-- Open: the equivalence checker's proof of the placed netlist against the RTL (`make equivalence`),
-  which has ended undecided since the write-back change in every setting tried (up to 28 minutes,
-  12,842 registers without a partner), so CI proves the placed netlist against the synthesized one
-  instead, while the sign-off's `rtl` check passes on the final netlists of both outlines; the
-  IR-drop margin of the second revision.
+  the equivalence of their routed netlists, the equivalence checker's proof of the synthesized
+  netlist against the RTL from reset (`make equivalence`, 367 s at four threads, with a failing case)
+  carried on to the placed netlist (`make equivalence-synthesis`), the hand-off views of each outline
+  with their checks and a top-level reading of them, and the release runs.
+- Open: the IR-drop margin of the second revision (below).
 
 Known weaknesses:
 
 - The second revision keeps only 0.15 points of IR-drop margin on each rail (2.85% of 3% in run
-  `signoff-03s`), because at its height each rail's nearest bump row is about 43 um from one edge.
+  `release-1.0s`), because at its height each rail's nearest bump row is about 43 um from one edge.
   Two extra M9 strap sets of the grid land nowhere and could feed those corners; that was not tried.
-- One mutant in control logic survives (19 of 20 caught in `signoff-03` and `signoff-03s`):
+- One mutant in control logic survives (19 of 20 caught in `release-1.0` and `release-1.0s`):
   `reg_done` stuck at 1 in the APB bridge's response logic changes no value at the ports when worked
   through by hand, since the response words it reloads take their final values at the same edge as
   before, so no bench check can catch it; sign-off's proof of it ended undecided.
+- The equivalence checker proves the synthesized netlist against the RTL only in functional mode
+  (`scan_en` and `test_mode` low) and from reset. A direct proof of the placed netlist against the
+  RTL, with the same settings, was still undecided after 30 minutes.
 - The sign-off's `rtl` check proves all 1,258 outputs but leaves 336 (base) and 351 (second revision)
   of 23,247 register next states to its 64 random runs, which found no difference.
 - The port budgets' reference register is read about 1 to 7 ps apart by the router and by the
@@ -93,8 +95,8 @@ The test command, run by `.ci/run` on every landing, is
 
 It runs the sign-off command on the sources (`signoff run signoff/dddc.toml --only
 lock,design,bench,mutants,coverage`), the flow through placement with its own stops (an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply), the equivalence
-proof of the placed netlist against the synthesized netlist (`make equivalence-synthesis`; the proof against the RTL, `make equivalence`, is open and runs outside CI), the early sign-off of the placed DEF, the floorplan and
+endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, a port that meets logic without a buffer), the equivalence
+proof of the synthesized netlist against the RTL from reset (`make equivalence`) and of the placed netlist against the synthesized one (`make equivalence-synthesis`), the early sign-off of the placed DEF, the floorplan and
 scan check, the four-state reset check and the scan shift check on the placed netlist, the pin
 comparison of the two outlines' floorplans, and the bad cases of the project's checks.
 

@@ -758,14 +758,14 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
    * - 0x000
      - ``ID``
      - RO
-     - 0xDDDC0001
+     - 0xDDDC0002
      - identification
    * - 0x004
      - ``CTRL``
      - RW
      - 0x15
      - [0] ``writeback_en``, [1] ``scrub_en``, [2] ``auto_mark_en``, [3] ``irq_ce_en``,
-       [4] ``irq_ue_en``
+       [4] ``irq_ue_en``, [5] ``irq_log_en``
    * - 0x008
      - ``STATUS``
      - RO
@@ -776,7 +776,7 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
      - W1C
      - 0
      - [0] corrected line seen, [1] uncorrectable line seen, [2] DFI data with no
-       outstanding read
+       outstanding read, [3] error log at its threshold
    * - 0x010
      - ``MARK_THRESHOLD``
      - RW
@@ -852,6 +852,11 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
      - RO, write clears
      - 0
      - scrub lines completed
+   * - 0x04C
+     - ``LOG_THRESHOLD``
+     - RW
+     - 96
+     - [7:0] ``LOG_COUNT`` at or above which ``IRQ_STATUS`` bit 3 is set, 0 for never
    * - 0x050
      - ``MARK_INDEX``
      - RW
@@ -900,15 +905,25 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
      - 0
      - [7:0] entries held
 
-Addresses 0x04C, 0x05C, 0x078, 0x07C and every address from 0x08C up are not mapped.
+Addresses 0x05C, 0x078, 0x07C and every address from 0x08C up are not mapped.
+
+``LOG_THRESHOLD``, ``IRQ_STATUS`` bit 3 and ``CTRL`` bit 5 exist from release 1.1, which
+reads ``ID`` 0xDDDC0002. Release 1.0 reads 0xDDDC0001, and 0x04C is not mapped in it.
 
 The nine counters are 32 bits and saturate. A write of any value clears one. Every line
 counts, demand and scrub alike, and ``CANCEL_COUNT`` counts each entry cancelled.
 
-``irq_ce`` is high while ``IRQ_STATUS`` bit 0 and ``irq_ce_en`` are both set. ``irq_ue`` is
-high while bit 1 or bit 2 is set and ``irq_ue_en`` is set. Both are levels, registered in
-``pclk`` after two synchronizer stages, and they stay high until software clears the
-status bits or the enable.
+``irq_ce`` is high while ``IRQ_STATUS`` bit 0 and ``irq_ce_en`` are both set, or bit 3 and
+``irq_log_en`` are both set. ``irq_ue`` is high while bit 1 or bit 2 is set and
+``irq_ue_en`` is set. Both are levels, registered in ``pclk`` after two synchronizer
+stages, and they stay high until software clears the status bits or the enable.
+
+``IRQ_STATUS`` bit 3 is set in every cycle in which ``LOG_COUNT`` is at or above a nonzero
+``LOG_THRESHOLD``. A clear while that holds loses to the set of the same cycle, as for any
+event, so the bit stays set. Once pops take the count below the threshold, the bit stays
+set until it is cleared. A threshold of 0, or of more than 128, never sets it, because the
+log holds 128 entries. ``irq_log_en`` resets to 0, so software written for release 1.0
+sees no new interrupt.
 
 ``MARK_CMD`` with both bits set performs the write. ``COUNT_CMD`` with both bits set reads
 the entry and clears it in one command. Software polls the busy bit before reading

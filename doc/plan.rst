@@ -428,7 +428,10 @@ Error log
 The manager appends one entry for every line whose status is not clean, demand and scrub
 lines alike. A full log stops, and every entry that it refuses is counted in
 ``LOG_DROP_COUNT``. Reading ``LOG_LO`` pops the oldest entry and latches its high word into
-``LOG_HI``, so an entry never tears across the two reads.
+``LOG_HI``, so an entry never tears across the two reads. From release 1.1 the register
+file compares the count of held entries with ``LOG_THRESHOLD`` and sets ``IRQ_STATUS`` bit
+3, which can raise ``irq_ce``, so software can empty the log before it refuses entries
+(interface specification, section Registers).
 
 Table clear
 -----------

@@ -180,28 +180,37 @@ block's insertion delay below, which the clock tree of each outline sets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 16 16 28
 
    * - Figure
      - Base
      - Second revision
+     - Run
    * - ``clk`` insertion delay at SS, mean over the registers (ps)
      - 292
-     - 290
+     - 323
+     - signoff-03, signoff-03s
    * - ``clk`` insertion delay at FF, mean over the registers (ps)
      - 179
-     - 180
+     - not recorded
+     - signoff-02
    * - ``clk`` skew over the registers at SS (ps)
      - 23
-     - 20
+     - 17
+     - signoff-03, signoff-03s
    * - ``clk`` skew at the port registers at SS (ps)
      - 14
-     - 11
+     - 8
+     - signoff-03, signoff-03s
    * - ``pclk`` insertion delay at SS, mean over the registers (ps)
      - 158
-     - 124
+     - not recorded
+     - signoff-02
 
-The figures come from the run named for each outline in section Results.
+The base's released layout, ``route-07``, is the layout of ``route-06`` that ``signoff-02``
+judged, with three hold buffers added by the ECO stage, and its clock figures at SS are the same
+in both runs. The second revision was placed and its tree built again for ``route-07s``, and its
+insertion delays at FF and of ``pclk`` were not recorded for that layout.
 
 
 Resets
@@ -415,11 +424,11 @@ TT on the activity of the sustained workload.
      - 2.55
      - 2.85
      - signoff-03, signoff-03s
-   * - power (mW)
+   * - power (mW, estimate)
      - 112.9
      - 113.5
      - signoff-03, signoff-03s
-   * - power in the SRAM macros (mW)
+   * - power in the SRAM macros (mW, estimate)
      - 64.9
      - 64.9
      - signoff-03, signoff-03s

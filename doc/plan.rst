@@ -688,8 +688,8 @@ W = sqrt(A / (1.2222 U)).
 
 Utilization is the area of standard cells, taps and macros over the core less the
 keep-out, and the project's floorplan check measures it that way over whole rows. The
-base outline leaves little room for growth after placement, and the routed figure decides
-whether it holds. The outline is frozen at RTL freeze.
+base outline leaves little room for growth after placement. Both routed outlines meet
+their targets, as measured in section Budgets. The outline is frozen at RTL freeze.
 
 The keep-out holds the PHY's process, voltage and temperature monitor. It has a placement
 blockage, a routing blockage on M1 to M4 and no pins, and no row reaches into it.
@@ -865,25 +865,37 @@ straps. M8 and M9 carry supply only.
    * - Quantity
      - Value
    * - SRAM power
-     - 6 x 5 mW (64x256) + 3 x 2 mW = 36 mW, the specification's figures
+     - 6 x 5 mW (64x256) + 3 x 2 mW = 36 mW, the specification's figures, added to the
+       macros' own Liberty power
    * - write buffer cluster
      - 20 mW over 4 x 1,556 um2 = 3.2 W/mm2
    * - read return cluster
      - 10 mW over 2 x 1,556 um2 = 3.2 W/mm2
-   * - cell power
-     - from the activity of the sustained workload run
+   * - power at TT
+     - 112.9 mW in the base and 113.5 mW in the second outline on the activity of the
+       sustained workload run, 64.9 mW of it in the SRAMs (``release-1.0``,
+       ``release-1.0s``, estimate, since the macros have typical views only)
    * - feed
-     - 30 ``VDD`` and 20 ``VSS`` bumps, each rail on a 50 um grid and the two rails offset
-       by 25 um in x and y, each a 16 um pad over the M9 straps
+     - 30 ``VDD`` and 30 ``VSS`` bumps in the base and 25 of each in the second outline
+       (the maps of ``release-1.0`` and ``release-1.0s``), each rail on a 50 um pitch, the
+       rails sharing columns and their rows alternating 25 um apart, each bump a 16 um pad
+       over the M9 straps
    * - limit
      - static drop within 3% of the supply on each rail
 
 With point feeds 50 um apart, the SRAM clusters would see about 5.6% of static drop
 (estimate), which is why each pad feeds every M9 strap of its rail under it, at the pad's
 centre and 7 um north and south of it, and the upper mesh is denser over the clusters. The
-bump map is given in the integration notes, section Power. The 3% covers the block's grid
-from the bump pads down, and the chip's drop above the bumps adds to it. No IR run has been
-made yet.
+bump map of each outline is derived from its die and its M9 straps, and is given in the
+integration notes, section Supply and bumps. The 3% covers the block's grid from the bump
+pads down, and the chip's drop above the bumps adds to it. The measured drop is given in
+section Budgets.
+
+The second outline has the smaller margin. At a height of 261.25 um each rail's nearest bump
+row lies about 43 um from one edge, where the error log draws on ``VDD`` and the read
+return's south macro on ``VSS``. Two of the extra M9 strap sets in the built grid differ
+from the table (``route-05s``). The pair beside the read return clashes with the core
+straps and is not built, and the set over the write buffer keeps only its ``VSS`` straps.
 
 
 Budgets
@@ -897,11 +909,15 @@ Budgets
      - Plan
      - Measured
    * - cells
-     - about 50,000 placed, without fill, taps and decaps (estimate before the RTL)
-     - 83,040 cells and 23,247 flops at synthesis (``place-06``)
+     - about 50,000 placed, without fill, taps and decaps (estimate before the RTL), at
+       most 100,000 at synthesis
+     - 83,256 cells and 23,247 flops at synthesis, 16.7% under the limit (``signoff-03``),
+       and 102,625 placed in the base and 104,529 in the second outline with the clock tree
+       and repair buffers (``release-1.0``, ``release-1.0s``)
    * - SLVT share
      - at most 35% of cells, LVT for the rest
-     - 15.9% at placement (``place-02``)
+     - 14.3% of the placed cells in the base and 14.1% in the second outline, about 21
+       points under the limit (``signoff-03``, ``signoff-03s``)
    * - clean latency
      - 4 cycles, bound 4
      - 4, worst uncontended line in every testbench run that measures it
@@ -914,24 +930,31 @@ Budgets
        fabric), testbench run ``workload``
    * - setup
      - 889 ps less 27 ps uncertainty and 5% OCV, at SS 0.63 V 100 C
-     - met at placement with ideal clocks, worst slack +14.0 ps (``place-06``)
+     - worst slack +23.9 ps in the base and +19.9 ps in the second outline, functional
+       mode with extracted parasitics and propagated clocks (``release-1.0``,
+       ``release-1.0s``)
    * - hold
      - 8 ps uncertainty, at FF
-     - not measured, no clock tree in a recorded run
+     - worst slack +6.8 ps in the base and +8.5 ps in the second outline, both modes
+       (``release-1.0``, ``release-1.0s``)
    * - port delays
      - DFI 320 ps, fabric and command 400 ps, APB 4 ns
-     - in the constraints, met at placement (``place-06``)
+     - in the constraints, met in both outlines (``release-1.0``, ``release-1.0s``)
    * - utilization
-     - at most 50% base and 56% second outline, 47.4% and 50.0% at placement
-       (estimates)
-     - 63.9% in the former 190 x 237.5 um outline (``place-04``)
+     - at most 50% base and 56% second outline, 49.9% and 52.6% routed (estimates,
+       section Floorplan)
+     - 49.0% in the base and 52.0% in the second outline over the core less the
+       keep-out, 1.0 and 4.0 points under the limits, and 48.0% and 50.8% over the whole
+       core as the sign-off counts it (``signoff-03``, ``signoff-03s``)
    * - static IR drop
      - 3% per rail
-     - not run
+     - 2.07% on ``VDD`` and 2.55% on ``VSS`` in the base, 2.85% on both in the second
+       outline, 0.45 and 0.15 points under the limit at worst (``release-1.0``,
+       ``release-1.0s``, estimate, since the SRAM currents rest on typical views)
    * - routing
      - signal on M1 to M7, supply only on M8 and M9
-     - signal set to M2 to M7 and clocks to M4 to M7, floorplan check of every placement
-       run
+     - signal on M2 to M7 and clocks on M4 to M7, no overflow and no router marker in
+       either outline (``release-1.0``, ``release-1.0s``)
 
 The workload run measures three rates over a steady window of 2,000 cycles.
 ``read_lines_per_kcycle`` counts lines delivered on the fabric read port,

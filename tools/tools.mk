@@ -17,5 +17,6 @@ run_netlist_simulation = tools/simulate.sh $(1) $(2) $(3) -nospecify
 # steps that use the layout tool's own commands
 ROUTE_REPAIR_HOOK = tools/route_repair.tcl
 ECO_REPAIR_HOOK = tools/eco_repair.tcl
-export ROUTE_REPAIR_HOOK ECO_REPAIR_HOOK
+FUNCTIONAL_ECO_REPAIR_HOOK = tools/functional_eco_repair.tcl
+export ROUTE_REPAIR_HOOK ECO_REPAIR_HOOK FUNCTIONAL_ECO_REPAIR_HOOK
 run_netlist_equivalence = tools/netlist_equivalence.sh $(1) $(2) $(3)

@@ -252,7 +252,8 @@ def main():
             else:
                 loads[net].append((inst, pin))
     masters = {c[0]: c[1] for c in cells}
-    flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    # spare flops stay off the chains, with every input on their cluster's tie cell
+    flops = {name for name, master in masters.items() if master.startswith("SDFH") and not name.startswith("spare_")}
     def next_stage(net):
         """The scan input or scan output that a net reaches through buffers and inverters."""
         frontier, seen, found = [net], set(), []

@@ -2,24 +2,24 @@ CHECKS = $(RUN)/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(wildcard tb/models/*.sv)
 
-# reset check on the RTL, with the kit's model of the clock gate cell
-FOURSTATE_SOURCES = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) $(RTL_FILES) \
+# reset check on the RTL of release 1.1, with the kit's model of the clock gate cell
+FOURSTATE_SOURCES = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) $(ECO_RTL_FILES) \
   tests/fourstate/dddc_fourstate_tb.sv
 FOURSTATE_BAD = $(CHECKS)/fourstate_bad
 
-fourstate:
+fourstate: $(ECO_DESIGN)
 	mkdir -p $(CHECKS)/fourstate
 	printf '%s\n' $(FOURSTATE_SOURCES) > $(CHECKS)/fourstate/files.f
 	$(call run_rtl_simulation,dddc_fourstate_tb,$(CHECKS)/fourstate/files.f,$(CHECKS)/fourstate/run.log)
 
 # the bench must see apb_pready unknown once the bridge no longer resets it
-fourstate-bad:
+fourstate-bad: $(ECO_DESIGN)
 	rm -rf $(FOURSTATE_BAD)
 	mkdir -p $(FOURSTATE_BAD)
-	sed "/if (!apb_rst_n) begin/,/end else begin/{/apb_pready <= 1'b0;/d}" rtl/dddc_apb_bridge.sv \
+	sed "/if (!apb_rst_n) begin/,/end else begin/{/apb_pready <= 1'b0;/d}" $(ECO_SOURCES)/rtl/dddc_apb_bridge.sv \
 	  > $(FOURSTATE_BAD)/dddc_apb_bridge.sv
-	! cmp -s rtl/dddc_apb_bridge.sv $(FOURSTATE_BAD)/dddc_apb_bridge.sv
-	printf '%s\n' $(patsubst rtl/dddc_apb_bridge.sv,$(FOURSTATE_BAD)/dddc_apb_bridge.sv,$(FOURSTATE_SOURCES)) \
+	! cmp -s $(ECO_SOURCES)/rtl/dddc_apb_bridge.sv $(FOURSTATE_BAD)/dddc_apb_bridge.sv
+	printf '%s\n' $(patsubst $(ECO_SOURCES)/rtl/dddc_apb_bridge.sv,$(FOURSTATE_BAD)/dddc_apb_bridge.sv,$(FOURSTATE_SOURCES)) \
 	  > $(FOURSTATE_BAD)/files.f
 	! $(call run_rtl_simulation,dddc_fourstate_tb,$(FOURSTATE_BAD)/files.f,$(FOURSTATE_BAD)/run.log)
 	grep -q "^unknown  apb_pready" $(FOURSTATE_BAD)/run.log

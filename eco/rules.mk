@@ -43,11 +43,11 @@ eco-netlist-proof: $(ECO_PATCHED_NETLIST)
 .PHONY: eco-netlist-proof
 
 # the edits that take the released routed netlist to the new RTL, from both synthesized netlists
-$(ECO_PATCH).tcl: $(NETLIST) $(ECO_NETLIST) $(FINAL).v $(call stamp,eco_patch) | $(eco_patch_files)
+$(ECO_PATCH).tcl: $(NETLIST) $(ECO_NETLIST) $(FINAL).def $(call stamp,eco_patch) | $(eco_patch_files)
 	python3 eco/patch.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FINAL).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --liberty $(SLOW_LIBS) --patterns $(ECO_PATTERNS) -o $@ --report $(ECO_PATCH).txt
 
-$(ECO_LAYOUT).odb: $(FINAL).odb $(ECO_PATCH).tcl $(call stamp,eco_layout) | $(eco_layout_files)
+$(ECO_LAYOUT).odb: $(FINAL).def $(ECO_PATCH).tcl $(call stamp,eco_layout) | $(eco_layout_files)
 	IN=$(FINAL) OUT=$(ECO_LAYOUT) ECO_PATCH=$(ECO_PATCH).tcl CHAINS_IN=$(CTS).chains \
 	  $(call run_layout,flow/functional_eco.tcl,$(ECO_LAYOUT))
 

@@ -291,3 +291,20 @@ diff -ruN a/tb/dddc_tb_tests.svh b/tb/dddc_tb_tests.svh
  
      // table addressing and commands under load
      mark_index_case();
+diff -ruN a/tests/fourstate/dddc_fourstate_tb.sv b/tests/fourstate/dddc_fourstate_tb.sv
+--- a/tests/fourstate/dddc_fourstate_tb.sv
++++ b/tests/fourstate/dddc_fourstate_tb.sv
+@@ -223,11 +223,11 @@
+     fork
+       begin
+         wait_status();
+-        apb_expect(0, REG_ID, '0, 32'hDDDC_0001, 0);
++        apb_expect(0, REG_ID, '0, 32'hDDDC_0002, 0);
+         apb_expect(1, REG_MARK_THRESHOLD, 32'h3, '0, 0);
+         apb_expect(0, REG_MARK_THRESHOLD, '0, 32'h3, 0);
+         apb_expect(0, REG_CTRL, '0, 32'h15, 0);
+-        apb_expect(0, 12'h04C, '0, '0, 1);
++        apb_expect(0, 12'h05C, '0, '0, 1);
+       end
+       one_read();
+     join

@@ -2,10 +2,13 @@
 .PHONY: eco-sources
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json eco/design_json.py $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
+$(ECO_DESIGN): design.json eco/design_json.py $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) \
+  tests/fourstate/dddc_fourstate_tb.sv
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -R rtl tb $(ECO_SOURCES)/
+	mkdir -p $(ECO_SOURCES)/tests
+	cp -R tests/fourstate $(ECO_SOURCES)/tests/
 	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
 	python3 eco/design_json.py design.json $(ECO_SOURCES) > $@
@@ -94,6 +97,8 @@ eco-bench-bad:
 	rm -rf $(ECO_BENCH_BAD)
 	mkdir -p $(ECO_BENCH_BAD)/src
 	cp -R rtl tb $(ECO_BENCH_BAD)/src/
+	mkdir -p $(ECO_BENCH_BAD)/src/tests
+	cp -R tests/fourstate $(ECO_BENCH_BAD)/src/tests/
 	patch -d $(ECO_BENCH_BAD)/src -p1 --forward --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
 	python3 eco/design_json.py design.json $(ECO_BENCH_BAD)/src > $(ECO_BENCH_BAD)/design.json
 	printf '%s\n' 'include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml"]' 'name = "dddc-bench-bad"' \

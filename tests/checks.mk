@@ -2,9 +2,9 @@ CHECKS = $(RUN)/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(wildcard tb/models/*.sv)
 
-# reset check on the RTL of release 1.1, with the kit's model of the clock gate cell
+# reset check on the RTL of release 1.1 with its bench, with the kit's model of the clock gate cell
 FOURSTATE_SOURCES = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) $(ECO_RTL_FILES) \
-  tests/fourstate/dddc_fourstate_tb.sv
+  $(ECO_SOURCES)/tests/fourstate/dddc_fourstate_tb.sv
 FOURSTATE_BAD = $(CHECKS)/fourstate_bad
 
 fourstate: $(ECO_DESIGN)

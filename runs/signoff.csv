@@ -5,19 +5,19 @@ dddc-base,bench_cycles,5476
 dddc-base,bench_fabric_write_lines_per_kcycle,763
 dddc-base,bench_read_lines_per_kcycle,1000
 dddc-base,bench_write_lines_per_kcycle,1000
-dddc-base,cell_area_um2,16846
+dddc-base,cell_area_um2,16992.2
 dddc-base,core_area_um2,59403.9
 dddc-base,die_area_um2,60500
-dddc-base,excepted_endpoints,3342
+dddc-base,excepted_endpoints,3362
 dddc-base,exceptions,21
-dddc-base,hold_slack_ns,0.006761
+dddc-base,hold_slack_ns,0.007527
 dddc-base,max_delays_ns,10.889
 dddc-base,period_ns,0.889
-dddc-base,power_mw,112.946
-dddc-base,setup_slack_ns,0.023921
-dddc-base,synth_cells,83256
-dddc-base,timed_endpoints,99709
-dddc-base,wire_length_um,1.1734e+06
+dddc-base,power_mw,112.956
+dddc-base,setup_slack_ns,0.022523
+dddc-base,synth_cells,83374
+dddc-base,timed_endpoints,99749
+dddc-base,wire_length_um,1.17815e+06
 dddc-strip,bench_clean_latency_cycles,4
 dddc-strip,bench_corrected_latency_cycles,10
 dddc-strip,bench_cycles,5476

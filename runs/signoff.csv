@@ -24,16 +24,16 @@ dddc-strip,bench_cycles,5476
 dddc-strip,bench_fabric_write_lines_per_kcycle,763
 dddc-strip,bench_read_lines_per_kcycle,1000
 dddc-strip,bench_write_lines_per_kcycle,1000
-dddc-strip,cell_area_um2,16997.8
+dddc-strip,cell_area_um2,17146.5
 dddc-strip,core_area_um2,56404.3
 dddc-strip,die_area_um2,57475
-dddc-strip,excepted_endpoints,3342
+dddc-strip,excepted_endpoints,3362
 dddc-strip,exceptions,21
-dddc-strip,hold_slack_ns,0.008543
+dddc-strip,hold_slack_ns,0.008545
 dddc-strip,max_delays_ns,10.889
 dddc-strip,period_ns,0.889
-dddc-strip,power_mw,113.546
-dddc-strip,setup_slack_ns,0.019898
-dddc-strip,synth_cells,83256
-dddc-strip,timed_endpoints,99709
-dddc-strip,wire_length_um,1.14861e+06
+dddc-strip,power_mw,113.56
+dddc-strip,setup_slack_ns,0.022512
+dddc-strip,synth_cells,83374
+dddc-strip,timed_endpoints,99749
+dddc-strip,wire_length_um,1.1539e+06

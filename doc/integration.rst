@@ -258,13 +258,14 @@ clock gates whose test enable is ``scan_en``.
      - Length
    * - 0 to 30
      - ``clk``
-     - 746 or 747 flops, 23,151 in all
+     - 747 or 748 flops, 23,161 in all (release 1.0: 746 or 747, 23,151)
    * - 31
      - ``pclk``
      - 92 flops
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched in the base
-outline, and the second revision keeps them flop for flop. No chain crosses between the clocks,
+outline, and the second revision keeps them flop for flop. In release 1.1 the ten new flops end
+chains 25 to 30 and 0 to 3, one each, in both outlines. The spare flops are on no chain. No chain crosses between the clocks,
 so the chains have no lockup latches. Each flop inverts the shifted value, so the polarity of
 each chain is taken from the routed netlist.
 
@@ -349,13 +350,34 @@ above, signal and supply, may cross it, and bump pads may lie over it. The monit
 therefore use M1 to M4 only inside the square.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds ``LOG_THRESHOLD``, ``IRQ_STATUS`` bit 3 and ``CTRL`` bit 5 (interface
+specification, section Registers) as a functional ECO on the routed layouts of release 1.0. Every
+cell of 1.0 keeps its place in both outlines, and ports, pins, outline and clock tree are unchanged
+but for the new flops on their clock leaves. The patch adds 10 scan flops and 236 gates and sweeps 132
+gates of the old cones, in the same way in both outlines, and the router's repair of the patch adds a
+few buffers on the nets it taps. The new flops sit at the ends of ten ``clk`` chains, so those chains
+hold one flop more (section Test). The run record ``eco-01`` gives the method.
+
+The same stage placed clusters of spare cells in free sites, so that a later fix can be made in metal
+alone. Each cluster holds two NAND2, two NOR2, two inverters, a buffer, an AOI21, an OAI21, an AO22 and
+a scan flop, all inputs on the cluster's tie-low cell and all outputs open, and every placed cell lies
+within 19.1 um (base) or 19.0 um (second revision) of a cluster. The base has 103 clusters and the
+second revision 105. Their places are listed in the generated document dddc spare cells, against
+which a metal-only change is checked.
+
 Views
 =====
 
 ``make views VARIANT=base`` and ``make views VARIANT=strip`` write the views of one outline from
-its routed layout into ``build/flow/base/views/`` and ``build/flow/strip/views/``. The Liberty
-and SPEF views are written one corner to a session, so that no view carries another corner's
-delays, and the corner-free views come from the SS session.
+its routed layout of release 1.1 into ``build/flow/base/views/`` and ``build/flow/strip/views/``.
+The Liberty and SPEF views are written one corner to a session, so that no view carries another
+corner's delays, and the corner-free views come from the SS session. The abstract LEF and the three
+Liberty views of each outline are also committed under ``views/base/`` and ``views/strip/``, written
+by ``make views-commit``, and the sign-off's ``rebuilt`` check holds them equal to the views that
+each run builds.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +414,10 @@ bumps, and the pin comparison between the outlines.
 Results
 =======
 
-Each figure comes from the run named in its row. Timing is at SS 0.63 V 100 C for setup and at
-FF for hold, with extracted parasitics, propagated clocks and 5% OCV. Power and IR drop are at
-TT on the activity of the sustained workload.
+Each figure comes from the run named in its row. The figures are those of release 1.1, from
+``signoff-04`` and ``signoff-04s``; those of release 1.0 are in its run record and the README.
+Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted parasitics, propagated
+clocks and 5% OCV. Power and IR drop are at TT on the activity of the sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -404,64 +427,56 @@ TT on the activity of the sustained workload.
      - Base
      - Second revision
      - Run
-   * - sign-off verdict, recorded and release runs
+   * - sign-off verdict
      - PASS
-     - PASS
-     - signoff-03, signoff-03s, release-1.0, release-1.0s
+     - SIGNOFF PASS (29 passed)
+     - signoff-04, signoff-04s, release-1.1
    * - worst setup slack, functional mode at SS (ps)
-     - +23.9
-     - +19.9
-     - signoff-03, signoff-03s
+     - +22.5
+     - +22.5 ps
+     - signoff-04, signoff-04s
    * - worst hold slack at FF, both modes (ps)
-     - +6.8
-     - +8.5
-     - signoff-03, signoff-03s
-   * - static IR drop on ``VDD``, at most 3% (%)
-     - 2.07
-     - 2.85
-     - signoff-03, signoff-03s
-   * - static IR drop on ``VSS``, at most 3% (%)
-     - 2.55
-     - 2.85
-     - signoff-03, signoff-03s
-   * - power (mW, estimate)
-     - 112.9
-     - 113.5
-     - signoff-03, signoff-03s
-   * - power in the SRAM macros (mW, estimate)
-     - 64.9
-     - 64.9
-     - signoff-03, signoff-03s
+     - +7.5
+     - +8.5 ps
+     - signoff-04, signoff-04s
+   * - static IR drop on ``VDD`` and ``VSS``, at most 3% each (%)
+     - 2.08 and 2.55
+     - 2.85% and 2.85%
+     - signoff-04, signoff-04s
+   * - power, of it in the SRAM macros (mW, estimate)
+     - 113.0 and 64.9
+     - 113.6 mW (64.9 in SRAMs)
+     - signoff-04, signoff-04s
    * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
-       most 56% second revision (%)
-     - 49.0
-     - 52.0
-     - signoff-03, signoff-03s
-   * - placed cells, with the tree and repair buffers (83,256 synthesized, at most 100,000)
-     - 102,625
-     - 104,529
-     - signoff-03, signoff-03s
-   * - equivalence of the routed netlist with the RTL
-     - sign-off rtl check passed: all 1,258 outputs and 22,911 of 23,247 register states proved, no difference in 64 random runs
-     - sign-off rtl check passed: all 1,258 outputs and 22,896 of 23,247 register states proved, no difference in 64 random runs
-     - signoff-03, signoff-03s
+       most 56% second revision, spares counted (%)
+     - 49.3
+     - 52.2
+     - floorplan check in make signoff of signoff-04
+   * - placed cells, with the tree, repair buffers and spares (at most 100,000 at synthesis)
+     - 103,985
+     - 105,912
+     - signoff-04, signoff-04s
+   * - equivalence of the routed netlist with the new RTL and its synthesis
+     - sign-off rtl and equiv checks passed; proved equal to the new synthesis
+     - sign-off rtl and equiv checks passed; proved equal to the new synthesis
+     - signoff-04, signoff-04s
    * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
      - reference
-     - equal, register by register with scan_en low (make netlist-equivalence, 5.5 s)
-     - signoff-03s
+     - equal
+     - make signoff of signoff-04
    * - scan chains the same as the base's
      - reference
      - the base's, flop for flop (make chain-order)
-     - signoff-03s
+     - make signoff of signoff-04
    * - pin comparison with the base
      - reference
      - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower
-     - signoff-03s
+     - make signoff of signoff-04
    * - boundary slack from the Liberty views against flat timing of a small top level,
        largest difference, tolerance 10 ps (ps)
-     - setup 2.1, hold 1.3
-     - setup 3.3, hold 2.6
-     - make top-read in the make signoff of signoff-03
+     - setup 2.1, hold 1.4
+     - setup 3.4, hold 2.6
+     - make top-read in the make signoff of signoff-04
 
 
 Known limits

@@ -35,6 +35,10 @@ signoff-03    base      signed     +23.9      0           +6.8      0          0
 signoff-03s   strip     signed     +19.9      0           +8.5      0          0          28,652
 release-1.0   base      released   +23.9      0           +6.8      0          0          28,509
 release-1.0s  strip     released   +19.9      0           +8.5      0          0          28,652
+try-base      base      ECO        met        0           met       not read   0          not read
+signoff-04    base      signed     +22.5      0           +7.5      0          0          28,655
+signoff-04s   strip     signed     +22.5      0           +8.5      0          0          28,800
+release-1.1   base      released   +22.5      0           +7.5      0          0          28,655
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -77,6 +81,11 @@ Records
   tree change that cut them, the supply pins and the bump maps derived from each outline.
 - ``route-07-eco.rst``: the port buffer that setup repair took out, the 7 ps gap in the port budgets'
   reference between the router and the sign-off, and the hold ECO stage on the routed layout.
+- ``eco-01-log-threshold.rst``: release 1.1 as a functional ECO on both released layouts, the
+  patch's method and size, the first sign-off of the patched base (``try-base``) and its three faults,
+  and the spare cells.
+- ``signoff-04-whole.rst``: the whole sign-off of release 1.1 in both outlines against 1.0.
+- ``release-1.1.rst``: the release run of the base of 1.1.
 - ``release-1.0.rst``: the release runs of both outlines against the record of ``signoff-03`` and
   ``signoff-03s``: SIGNOFF PASS for both.
 - ``signoff-03-whole.rst``: the whole sign-off runs of both outlines after the ECO, with ``--record``:

@@ -11,81 +11,108 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 
 ![base outline: macros, placed cells, keep-out and the M8 and M9 grid](doc/images/dddc_base.png)
 
+## Releases
+
+| release | commit | tag | what it is | sign-off |
+|---|---|---|---|---|
+| 1.0 | 2b247f45b0e0a94cb8b33381e930d44216458761 | `v1.0` | the frozen RTL of commit b74456c in both outlines | SIGNOFF PASS in the release runs `release-1.0` and `release-1.0s` (`runs/release-1.0.rst`) |
+| 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (built and signed off; records added in later commits) | not yet | 1.0 with `LOG_THRESHOLD` and the error log's interrupt, as a functional ECO on the 1.0 layouts, with spare cells | base: SIGNOFF PASS in `signoff-04` and in the release run `release-1.1`; second revision: SIGNOFF PASS (29 passed) in `signoff-04s`, release run not yet made (`runs/release-1.1.rst`) |
+
+The commits are given in full because a tag may not travel with a copy of the repository.
+
 ## Status
 
-Release 1.0 (tag `v1.0`): both outlines are **signed off**. The release runs `release-1.0` (base)
-and `release-1.0s` (second revision), `signoff run --release` against the committed record, give
-SIGNOFF PASS (28 and 29 checks passed, the rest not applicable; the lock check had no locked folder
-beside the clone and passes in the checkout), and the project's own checks pass on both.
+Release 1.1 adds `LOG_THRESHOLD` (0x04C, reset 96), `IRQ_STATUS` bit 3, set while the error log
+holds at least a nonzero threshold of entries, and `CTRL` bit 5 `irq_log_en`, which joins that bit
+to `irq_ce`. `ID` reads 0xDDDC0002. No port changes. The frozen RTL and bench of release 1.0 stay as
+they are, so that `make` rebuilds the 1.0 layouts from them, and the changes of 1.1 are the patches
+`eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy. The RTL of release 1.1 is the
+RTL of b74456c with `eco/rtl.patch`, frozen at commit b4b34f7.
 
-Figures below come from those release runs, made in a clean clone at commit b302c46 after its
-`make signoff` had synthesized the RTL, laid out both outlines, run the recorded whole sign-offs
-`signoff-03` and `signoff-03s` and the project's checks in 93 minutes from an empty build folder
-(`runs/release-1.0.rst`, `runs/signoff-03-whole.rst`), unless another run is named. Later commits
-change the documents, the equivalence proof and the make targets' switches, not the RTL,
-constraints or layout flow. Both outlines are built from one synthesized netlist (sha256
-1fa7edc1...) of the RTL frozen again at commit b74456c, after the write-back store change that the
-failed throughput goal of `signoff-01` called for (`runs/route-06-closure.rst`). The second
-revision's two misses of `signoff-02s` were taken at their cause and by a hold ECO stage on the
-routed layout (`runs/route-07-eco.rst`).
+The change goes into the routed 1.0 layouts of both outlines as a functional ECO (`runs/eco-01-log-threshold.rst`):
+10 new scan flops and 236 gates copied from a synthesis of the new RTL, 132 gates of the old cones
+swept, the same in both outlines, with every 1.0 cell locked in place, and clusters of spare cells
+within 19.1 um of every cell (`doc/spares.rst`). The sign-off's `frozen` check holds each outline's
+1.0 layout: 0 cells moved and no change to pins, pin order, outline, ports or clock tree beyond the
+listed new flops, spares and swept cells.
 
-- Closed: the specification, interface and review table (`doc/`), the reference model and the two
-  Murphi protocol models, the RTL, the testbench (12 runs, among them a reset from a random two-state
-  start), the write throughput goal (1,000 DFI writes per kcycle), constraints for both modes, the
-  flow to GDS for both outlines with the second revision keeping the base's scan chains flop for flop,
-  the hold ECO stage and the kept port buffers, the bump map of each outline derived from its
-  outline, make stages that follow their inputs' content, the pin comparison of the two revisions,
-  the equivalence of their routed netlists, the equivalence checker's proof of the synthesized
-  netlist against the RTL from reset (`make equivalence`, 367 s at four threads, with a failing case)
-  carried on to the placed netlist (`make equivalence-synthesis`), the hand-off views of each outline
-  with their checks and a top-level reading of them, and the release runs.
-- Open: the IR-drop margin of the second revision (below).
+Figures of release 1.1 come from `make signoff` on a clean clone of commit 57afcf2, with an empty
+build folder and home, which rebuilt both 1.0 outlines, applied the ECO and ran the recorded whole
+sign-offs `signoff-04` (base) and `signoff-04s` (second revision) with the project's checks
+(`runs/signoff-04-whole.rst`; the second revision's sign-off was killed for want of memory in that
+call and ran again alone on the same build), and from the base's release run `release-1.1`
+(`runs/release-1.1.rst`), unless another run is named. The base's routed DEF of 1.0 in that clone
+has the sha256 of release 1.0 (e2535e87...), and the patched DEFs equal those of the working runs.
+
+- Closed: release 1.0 as before; the specification of 1.1 (interface specification, section
+  Registers), its bench case, which fails on the 1.0 RTL (`make eco-bench-bad`) and passes on the new
+  one, the functional ECO of both outlines with its proofs (the patched routed netlists against the
+  new synthesis, and the patched released netlist against the new synthesis and the new RTL), spare
+  cells, the `[frozen]` tables, the committed views held by the sign-off's `rebuilt` check, and the
+  specification's budgets and power grid at the released figures.
+- Open: the release run of the second revision (`release-1.1s`) and the tag `v1.1`, for want of time
+  after the second revision's recorded sign-off had to be repeated; the cause of the base's 1.4 ps
+  of setup against 1.0 is not settled (`runs/signoff-04-whole.rst`).
 
 Known weaknesses:
 
-- The second revision keeps only 0.15 points of IR-drop margin on each rail (2.85% of 3% in run
-  `release-1.0s`), because at its height each rail's nearest bump row is about 43 um from one edge.
+- The second revision keeps only about 0.15 points of IR-drop margin on each rail (2.85% and 2.85% in run
+  `signoff-04s`), because at its height each rail's nearest bump row is about 43 um from one edge.
   Two extra M9 strap sets of the grid land nowhere and could feed those corners; that was not tried.
-- One mutant in control logic survives (19 of 20 caught in `release-1.0` and `release-1.0s`):
-  `reg_done` stuck at 1 in the APB bridge's response logic changes no value at the ports when worked
-  through by hand, since the response words it reloads take their final values at the same edge as
-  before, so no bench check can catch it; sign-off's proof of it ended undecided.
-- The equivalence checker proves the synthesized netlist against the RTL only in functional mode
-  (`scan_en` and `test_mode` low) and from reset. A direct proof of the placed netlist against the
-  RTL, with the same settings, was still undecided after 30 minutes.
-- The sign-off's `rtl` check proves all 1,258 outputs but leaves 336 (base) and 351 (second revision)
-  of 23,247 register next states to its 64 random runs, which found no difference.
+- One mutant in control logic survives (19 of 20 caught): `reg_done` stuck at 1 in the APB bridge's
+  response logic changes no value at the ports, since the response words it reloads take their final
+  values at the same edge as before, so no bench check can catch it. Of six hand-made mutants of the
+  new logic, one survives for the same kind of reason: a clear of `IRQ_STATUS` bit 3 that wins for one
+  cycle dips only the internal level, which the `pclk` synchronizer does not sample.
+- The sign-off's `equiv` check compares the layouts with the released synthesized netlist carrying
+  the same patch (`dddc_patched.v`), not with the resynthesis of the new RTL: against the resynthesis,
+  which maps the encoder's and syndrome's parity trees anew, it left 67 register states undecided
+  (run `try-base` in `runs/eco-01-log-threshold.rst`). The equivalence checker proves the patched
+  netlist equal to the resynthesis and the resynthesis equal to the new RTL, and the sign-off's `rtl`
+  check compares the layouts with the new RTL directly.
+- The patch generator finds changed registers and reusable nets by random simulation. It is not a
+  proof; a wrong match shows only in the proofs that follow, as one did in a first try.
+- The ten new flops end ten `clk` chains, not the short `pclk` chain, whose ends are timed against
+  `pclk`; the sign-off's crossing check failed the first placement there (`try-base`).
+- The equivalence checker proves the netlists only in functional mode (`scan_en` and `test_mode`
+  low) and from reset. A direct proof of a placed or routed netlist against the RTL was not repeated
+  for 1.1; in 1.0 it was still undecided after 30 minutes.
+- The sign-off's `rtl` check leaves some register next states to its 64 random runs (in 1.0, 336 in
+  the base and 351 in the second revision of 23,247).
 - The port budgets' reference register is read about 1 to 7 ps apart by the router and by the
-  sign-off, depending on the layout, so the ECO stage repairs the `clk` ports' hold 8 ps early
-  (`runs/route-07-eco.rst`). A layout whose gap exceeds 10 ps would need a larger margin.
+  sign-off, depending on the layout, so the hold ECO stage of 1.0 repairs the `clk` ports' hold 8 ps
+  early (`runs/route-07-eco.rst`).
 - About 6,300 hold buffers remain in the base, mostly on input ports, whose minimum input delay of 0
   the constraints fix.
-- The sign-off's `frozen` check holds the second revision's ports and pin order only; its logic item
-  fails on the router's restructuring, and the project's netlist equivalence stands in for it.
 - SRAM paths and power rest on typical-only macro views, so those figures are estimates.
+- The committed Liberty views are large (about 7 MB each), since they time every one of the 2,570
+  ports at each corner.
 
 ## Targets and results
 
-| target | limit | base | second revision |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +23.9 ps | +19.9 ps |
-| hold at FF, both modes | 8 ps uncertainty | +6.8 ps | +8.5 ps |
-| clean / corrected read latency | at most 4 / 11 cycles | 4 / 10 (bench) | same netlist |
-| read and write throughput | 1,000 lines per kcycle each | 1,000 and 1,000 (763 of the writes from the fabric) | same netlist |
-| cells | about 50,000 planned, limit 100,000 | 83,256 synthesized, 102,625 placed | 104,529 placed |
-| utilization, core less keep-out | 50% base, at most 56% after the strip | 49.0% | 52.0% |
-| SLVT share | at most 35% of cells | 14.3% | 14.1% |
-| static IR drop, VDD and VSS | 3% per rail | 2.07% and 2.55% | 2.85% and 2.85% |
-| power on the workload at TT | no limit | 112.9 mW (64.9 in SRAMs, estimate) | 113.5 mW |
-| outline | 4 to 5, strip 5% lower | 220 x 275 um, 60,500 um2 | 220 x 261.25 um, 57,475 um2 |
-| scan | full scan, 32 chains | 31 chains of 746 or 747 flops and one of 92, all shifted in simulation | the base's chains, same order |
-| equivalence to the RTL, and between the revisions | proved | sign-off rtl and equiv checks passed | sign-off rtl and equiv checks passed; routed netlist equal to the base's (5.5 s) |
-| pins against the base | west, east, south same; north same x, 13.75 um lower | | passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower |
-| DRC, LVS, routing | no class beyond a stock block's | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers |
+| target | limit | base 1.0 | base 1.1 | second revision 1.0 | second revision 1.1 |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +23.9 ps | +22.5 ps | +19.9 ps | +22.5 ps |
+| hold at FF, both modes | 8 ps uncertainty | +6.8 ps | +7.5 ps | +8.5 ps | +8.5 ps |
+| clean / corrected read latency | at most 4 / 11 cycles | 4 / 10 (bench) | 4 / 10 | same netlist | same netlist |
+| read and write throughput | 1,000 lines per kcycle each | 1,000 and 1,000 | 1,000 and 1,000 | same netlist | same netlist |
+| cells | about 50,000 planned, limit 100,000 | 83,256 synthesized, 102,625 placed | 83,374 in the patched synthesized netlist, 103,985 placed (1,236 of them spares) | 104,529 placed | 105,912 |
+| utilization, core less keep-out | 50% base, at most 56% after the strip | 49.0% | 49.3% | 52.0% | 52.2% |
+| SLVT share | at most 35% of cells | 14.3% | 14.2% | 14.1% | 13.9% |
+| static IR drop, VDD and VSS | 3% per rail | 2.07% and 2.55% | 2.08% and 2.55% | 2.85% and 2.85% | 2.85% and 2.85% |
+| power on the workload at TT | no limit | 112.9 mW (64.9 in SRAMs, estimate) | 113.0 mW (64.9 in SRAMs, estimate) | 113.5 mW | 113.6 mW (64.9 in SRAMs) |
+| outline | 4 to 5, strip 5% lower | 220 x 275 um | unchanged | 220 x 261.25 um | unchanged |
+| scan | full scan, 32 chains | 31 chains of 746 or 747 flops and one of 92 | 31 of 747 or 748 and one of 92, all shifted in simulation | the base's chains | the base's chains, shifted |
+| ECO against the 1.0 layout | every 1.0 cell in place | | 0 moved, 132 removed, 1,492 added, 0 resized, 983 nets rerouted | | 0 moved, 132 removed, 1,515 added, 0 resized, 1,031 nets rerouted |
+| equivalence | proved | sign-off rtl and equiv passed | sign-off rtl and equiv passed; patched netlist equal to the new synthesis | sign-off rtl and equiv passed; equal to the base's | sign-off rtl and equiv passed; patched netlist equal to the new synthesis and to the base's |
+| pins against the base | west, east, south same; north same x, 13.75 um lower | | | passes, 2,570 pins | passes, 2,570 pins, 149 north pins 13.75 um lower |
+| DRC, LVS, routing | no class beyond a stock block's | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers | same | same | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers |
 
-SRAM power uses 5 mW for each 64x256 macro and 2 mW for each other macro, from the specification's
-limits (`power.macro_mw`), added to the macros' own Liberty power in the power and IR-drop analysis.
-The run records and the table of runs are in `runs/`.
+Figures of 1.0 come from `release-1.0` and `release-1.0s`, those of 1.1 from `signoff-04` and
+`signoff-04s`; the project's floorplan check gives utilization and SLVT share over the core less the
+keep-out. SRAM power uses 5 mW for each 64x256 macro and 2 mW for each other macro, from the
+specification's limits (`power.macro_mw`), added to the macros' own Liberty power in the power and
+IR-drop analysis. The run records and the table of runs are in `runs/`.
 
 ## Building and testing
 
@@ -93,17 +120,26 @@ The test command, run by `.ci/run` on every landing, is
 
     make ci
 
-It runs the sign-off command on the sources (`signoff run signoff/dddc.toml --only
-lock,design,bench,mutants,coverage`), the flow through placement with its own stops (an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, a port that meets logic without a buffer), the equivalence
-proof of the synthesized netlist against the RTL from reset (`make equivalence`) and of the placed netlist against the synthesized one (`make equivalence-synthesis`), the early sign-off of the placed DEF, the floorplan and
-scan check, the four-state reset check and the scan shift check on the placed netlist, the pin
-comparison of the two outlines' floorplans, and the bad cases of the project's checks.
+It runs the sign-off command on the sources of release 1.1 (`signoff run signoff/dddc.toml --only
+lock,design,bench,mutants,coverage`, on the frozen sources with the patches of `eco/`), the flow of
+the released layout through placement with its own stops (an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro, an unconnected supply, a port that meets logic without a
+buffer), the equivalence proofs of the released synthesized netlist against the released RTL from
+reset (`make equivalence`), of the placed netlist against the synthesized one (`make
+equivalence-synthesis`), of the new RTL's synthesized netlist against the new RTL (`make
+eco-equivalence`) and of the patched released netlist against that synthesis (`make
+eco-netlist-proof`), the early sign-off of the placed DEF, the floorplan and scan check, the
+four-state reset check on the new RTL and the scan shift check on the placed netlist, the pin
+comparison of the two outlines' floorplans, the new bench on the 1.0 RTL, which must fail (`make
+eco-bench-bad`), and the bad cases of the project's checks.
 
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow's stages, each saving its database under `build/flow/base` (`VARIANT=strip` for the second outline) |
-| `make signoff` | rebuilds both outlines from one netlist to GDS, runs the whole sign-off of each with `--record` (with `RELEASE=1`, with `--release` against the committed record instead), and the project's checks: floorplan and scan, four-state reset, scan shift, views and top-level reading, and for the second revision pin comparison, chain order and netlist equivalence |
+| `make signoff` | rebuilds both outlines of release 1.0 from one netlist to GDS, applies the functional ECO of release 1.1 to each, runs the whole sign-off of each with `--record` (with `RELEASE=1`, with `--release` against the committed record instead), and the project's checks: floorplan and scan, four-state reset, scan shift, views and top-level reading, the proofs of the patched netlist and its bad case, and for the second revision pin comparison, chain order and netlist equivalence |
+| `make eco-sources`, `eco-synth`, `eco-final` | the patched copy of the sources in `build/eco/`, its synthesis, and an outline's functional ECO (`7_0_patch`, `7_1_eco`, `7_final`) on its released layout |
+| `make eco-proof`, `eco-proof-bad`, `eco-netlist-proof`, `eco-equivalence`, `eco-bench-bad` | the proofs of release 1.1 and their failing cases (section Status) |
+| `make views-commit` | copies an outline's abstract LEF and Liberty views into `views/`, where the sign-off's `rebuilt` check holds them |
 | `make views` | the hand-off views of an outline (`VARIANT=base` or `strip`): GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, routed netlist, SDC of both modes |
 | `make picture`, `make congestion-picture` | the layout picture in `doc/images/` and the congestion picture of the last global route in `runs/images/` |
 | `make hold-buffers` | the hold buffers of a routed outline by class and stage |
@@ -135,9 +171,11 @@ content of its inputs or settings changes, not their dates (`scripts/stamp.py`).
 | `tests/` | unit benches, the four-state reset bench, vectors from the reference model (`tests/cases/`) |
 | `model/` | the Python reference model of the code, the vector generator and the Murphi protocol models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | the layout stages: floorplan, pins, power grid, scan, placement, clock tree, routing, hold ECO, final |
+| `flow/` | the layout stages: floorplan, pins, power grid, scan, placement, clock tree, routing, hold ECO, final, and the functional ECO of release 1.1 |
 | `scripts/` | floorplan and scan check, scan shift bench writer, cell counts, GDS merge, picture, bump sources |
 | `tools/` | everything that names the team's tools: make include, synthesis script, simulation and equivalence wrappers |
+| `eco/` | release 1.1: the RTL and bench patches on the frozen sources, the patch generator and the make rules of the ECO |
+| `views/` | the committed hand-off views of release 1.1: abstract LEF and Liberty at SS, TT and FF of each outline (generated by `make views-commit`) |
 | `signoff/` | the sign-off configuration of each outline over a shared file, the specification's locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |

@@ -99,13 +99,43 @@ chain order (the base's) and the equivalence of its patched routed netlist with 
 
 Figures that move against 1.0:
 
-- Setup in the base loses 1.4 ps on the same kind of path as in 1.0, ``fab_wr_addr[7]`` into the
-  hazard queue, which holds no cell of the patch. Its input delay starts from the register that the
-  constraints pick at the clock's mean arrival (``u_tracker.g_entry[29].tag_q[3]``, 317.4 ps), and
-  the new flops on the clock leaves can move that pick. The 1.0 path was not compared in detail, so
-  the cause is not settled.
-- Setup in the second revision gains 2.6 ps (+19.9 to +22.5 ps). The patch's layout repair touched
-  no cell on its 1.0 worst path, and the cause was not traced.
+- Setup moves by the port budgets' reference register alone, in both outlines. The worst path is
+  the same path as in 1.0 in each outline, with the same cells: ``fab_wr_addr[7]`` into
+  ``u_hazard.queued[18]`` in the base, ``fab_wr_addr[12]`` into ``u_hazard.queued[7]`` in the second
+  revision; neither holds a cell of the patch. Its input delay counts from the register that the
+  constraints pick with ``at_mean_arrival``: the register whose arrival midway between early and late
+  is nearest the mean of all ``clk`` registers. That pick changed in both outlines, and the budget
+  counts from the pick's late arrival, which differs between registers of about the same midway
+  arrival by a few ps (their early and late arrivals spread by 47 to 53 ps at SS).
+
+  ========================================  ====================================  ====================================
+  At SS, functional mode                    base, 1.0 / 1.1                       second revision, 1.0 / 1.1
+  ========================================  ====================================  ====================================
+  registers on ``clk``                      23,153 / 23,163                       23,153 / 23,163
+  mean midway arrival                       292.177 / 292.484 ps                  323.152 / 323.186 ps
+  reference register in 1.0                 ``u_correct.corr_data[244]``          ``u_correct.g_hold[7].mark[7]``
+  its distance from the mean                0.000 / 0.047 ps                      0.000 / 0.069 ps
+  reference register in 1.1                 ``u_tracker.g_entry[29].tag_q[3]``    ``u_tracker.g_entry[46].addr_q[22]``
+  its distance from the mean                0.033 / 0.000 ps                      0.015 / 0.000 ps
+  late arrival of the reference             316.1 / 317.4 ps                      349.5 / 347.0 ps
+  data path, port to D                      373.5 / 373.8 ps                      368.4 / 368.5 ps
+  capture clock (early)                     270.4 / 270.7 ps                      300.2 / 300.2 ps
+  worst setup slack                         +23.9 / +22.5 ps                      +19.9 / +22.5 ps
+  ========================================  ====================================  ====================================
+
+  In the base every register measured arrives 0.2 to 0.3 ps later in 1.1 (the trunk's buffer
+  ``clkbuf_1_0_0_clk`` drives 0.3 fF more), the mean moves 0.31 ps, and the pick moves to a register
+  whose late arrival is 1.0 ps later than the old one's. The arrival at D moves 1.6 ps later (1.3 ps
+  from the launch, 0.3 ps along the path) and the required time 0.2 ps later, so setup loses 1.4 ps.
+  In the second revision the mean moves 0.03 ps, which is enough to change the pick; the new pick's
+  late arrival is 2.6 ps earlier, the arrival at D 2.5 ps earlier and the required time 0.1 ps later,
+  so setup gains 2.6 ps.
+  So the port budgets' reference, not the patch, moves the worst setup slack, by a small amount either
+  way. Runs: the sign-off's timing check alone on the 1.0 layouts (``slack-10`` and ``slack-10s``:
+  ``--only timing`` in a checkout of the 1.0 release commit, on the 1.0 routed DEFs that ``make
+  signoff`` rebuilt for ``signoff-04``), and ``scripts/clock_reference.tcl`` on the sign-off output
+  folders of 1.0 and 1.1 (``clock-ref-01`` on ``slack-10`` and ``signoff-04``, ``clock-ref-01s`` on
+  ``slack-10s`` and ``release-1.1s``); the 1.1 paths are those of ``signoff-04`` and ``release-1.1s``.
 - Hold gains 0.7 ps in the base and is unchanged in the second revision.
 - Cells, utilization and power grow with the patch and the spares, by 1,360 placed cells, 0.2 to 0.3
   points of utilization and 0.1 mW.

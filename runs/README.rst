@@ -39,6 +39,10 @@ try-base      base      ECO        met        0           met       not read   0
 signoff-04    base      signed     +22.5      0           +7.5      0          0          28,655
 signoff-04s   strip     signed     +22.5      0           +8.5      0          0          28,800
 release-1.1   base      released   +22.5      0           +7.5      0          0          28,655
+slack-10      base      timing     +23.9      0           +6.8      not read   not read   not read
+slack-10s     strip     timing     +19.9      0           +8.5      not read   not read   not read
+release-1.1s  strip     released   +22.5      0           +8.5      0          0          28,800
+release-1.1r  base      released   +22.5      0           +7.5      0          0          28,655
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -51,6 +55,9 @@ sign-off configuration of the strip existed then. ``route-05s`` and ``route-06s`
 router's figures, and ``route-05`` and ``route-06`` the sign-off's slack check alone
 (``route-06-closure.rst``). ``route-07`` and ``route-07s`` add the hold ECO stage and give the
 figures of their whole sign-off runs ``signoff-03`` and ``signoff-03s``.
+``slack-10`` and ``slack-10s`` are the sign-off's timing group alone (``--only timing``) on the 1.0
+layouts, for the comparison with 1.1 in ``signoff-04-whole.rst``, with ``clock-ref-01`` and
+``clock-ref-01s``, the port budgets' reference register measured by ``scripts/clock_reference.tcl``.
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
 that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
@@ -85,7 +92,8 @@ Records
   patch's method and size, the first sign-off of the patched base (``try-base``) and its three faults,
   and the spare cells.
 - ``signoff-04-whole.rst``: the whole sign-off of release 1.1 in both outlines against 1.0.
-- ``release-1.1.rst``: the release run of the base of 1.1.
+- ``release-1.1.rst``: the release runs of 1.1, ``release-1.1`` and ``release-1.1r`` (base) and
+  ``release-1.1s`` (second revision): SIGNOFF PASS for both outlines.
 - ``release-1.0.rst``: the release runs of both outlines against the record of ``signoff-03`` and
   ``signoff-03s``: SIGNOFF PASS for both.
 - ``signoff-03-whole.rst``: the whole sign-off runs of both outlines after the ECO, with ``--record``:

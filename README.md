@@ -16,7 +16,7 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 | release | commit | tag | what it is | sign-off |
 |---|---|---|---|---|
 | 1.0 | 2b247f45b0e0a94cb8b33381e930d44216458761 | `v1.0` | the frozen RTL of commit b74456c in both outlines | SIGNOFF PASS in the release runs `release-1.0` and `release-1.0s` (`runs/release-1.0.rst`) |
-| 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (built and signed off; records added in later commits) | not yet | 1.0 with `LOG_THRESHOLD` and the error log's interrupt, as a functional ECO on the 1.0 layouts, with spare cells | base: SIGNOFF PASS in `signoff-04` and in the release run `release-1.1`; second revision: SIGNOFF PASS (29 passed) in `signoff-04s`, release run not yet made (`runs/release-1.1.rst`) |
+| 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (built and signed off); release runs at e3d517aaa14bad5387dd21e4d29b309b9a77cc53 (57afcf2 with records only) | `v1.1`, on the commit that adds the release record | 1.0 with `LOG_THRESHOLD` and the error log's interrupt, as a functional ECO on the 1.0 layouts, with spare cells | SIGNOFF PASS in `signoff-04` and `signoff-04s` and in the release runs `release-1.1r` (base) and `release-1.1s` (second revision), both with the lock check, and `release-1.1` (base, earlier commit) (`runs/release-1.1.rst`) |
 
 The commits are given in full because a tag may not travel with a copy of the repository.
 
@@ -40,19 +40,22 @@ Figures of release 1.1 come from `make signoff` on a clean clone of commit 57afc
 build folder and home, which rebuilt both 1.0 outlines, applied the ECO and ran the recorded whole
 sign-offs `signoff-04` (base) and `signoff-04s` (second revision) with the project's checks
 (`runs/signoff-04-whole.rst`; the second revision's sign-off was killed for want of memory in that
-call and ran again alone on the same build), and from the base's release run `release-1.1`
-(`runs/release-1.1.rst`), unless another run is named. The base's routed DEF of 1.0 in that clone
-has the sha256 of release 1.0 (e2535e87...), and the patched DEFs equal those of the working runs.
+call and ran again alone on the same build), and from the release runs `release-1.1`, `release-1.1r`
+and `release-1.1s` on the same build (`runs/release-1.1.rst`), unless another run is named. The
+base's routed DEF of 1.0 in that clone has the sha256 of release 1.0 (e2535e87...), and the patched
+DEFs equal those of the working runs.
 
-- Closed: release 1.0 as before; the specification of 1.1 (interface specification, section
-  Registers), its bench case, which fails on the 1.0 RTL (`make eco-bench-bad`) and passes on the new
-  one, the functional ECO of both outlines with its proofs (the patched routed netlists against the
-  new synthesis, and the patched released netlist against the new synthesis and the new RTL), spare
-  cells, the `[frozen]` tables, the committed views held by the sign-off's `rebuilt` check, and the
-  specification's budgets and power grid at the released figures.
-- Open: the release run of the second revision (`release-1.1s`) and the tag `v1.1`, for want of time
-  after the second revision's recorded sign-off had to be repeated; the cause of the base's 1.4 ps
-  of setup against 1.0 is not settled (`runs/signoff-04-whole.rst`).
+- Closed: release 1.0 as before; release 1.1 in both outlines (issue 12): the specification of 1.1
+  (interface specification, section Registers), its bench case, which fails on the 1.0 RTL (`make
+  eco-bench-bad`) and passes on the new one, the functional ECO of both outlines with its proofs (the
+  patched routed netlists against the new synthesis, and the patched released netlist against the
+  new synthesis and the new RTL), spare cells, the `[frozen]` tables, the committed views held by the
+  sign-off's `rebuilt` check, the specification's budgets and power grid at the released figures, the
+  release runs of both outlines and the tag `v1.1`. The setup moves against 1.0 (base -1.4 ps,
+  second revision +2.6 ps) come from the port budgets' reference register, which the constraints pick
+  at the mean clock arrival, not from the patch (`runs/signoff-04-whole.rst`, runs `slack-10`,
+  `slack-10s`, `clock-ref-01`, `clock-ref-01s`).
+- Open: nothing of issue 12. The weaknesses below stay.
 
 Known weaknesses:
 
@@ -82,6 +85,9 @@ Known weaknesses:
 - The port budgets' reference register is read about 1 to 7 ps apart by the router and by the
   sign-off, depending on the layout, so the hold ECO stage of 1.0 repairs the `clk` ports' hold 8 ps
   early (`runs/route-07-eco.rst`).
+- The port budgets count from the register nearest the mean clock arrival, and that pick can change
+  on a small change of the tree: in 1.1 it moved the worst setup slack by -1.4 ps in the base and
+  +2.6 ps in the second revision with no cell of the path changed (`runs/signoff-04-whole.rst`).
 - About 6,300 hold buffers remain in the base, mostly on input ports, whose minimum input delay of 0
   the constraints fix.
 - SRAM paths and power rest on typical-only macro views, so those figures are estimates.
@@ -172,7 +178,7 @@ content of its inputs or settings changes, not their dates (`scripts/stamp.py`).
 | `model/` | the Python reference model of the code, the vector generator and the Murphi protocol models |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the layout stages: floorplan, pins, power grid, scan, placement, clock tree, routing, hold ECO, final, and the functional ECO of release 1.1 |
-| `scripts/` | floorplan and scan check, scan shift bench writer, cell counts, GDS merge, picture, bump sources |
+| `scripts/` | floorplan and scan check, scan shift bench writer, cell counts, GDS merge, picture, bump sources, the port budgets' reference register in a sign-off output (`clock_reference.tcl`) |
 | `tools/` | everything that names the team's tools: make include, synthesis script, simulation and equivalence wrappers |
 | `eco/` | release 1.1: the RTL and bench patches on the frozen sources, the patch generator and the make rules of the ECO |
 | `views/` | the committed hand-off views of release 1.1: abstract LEF and Liberty at SS, TT and FF of each outline (generated by `make views-commit`) |

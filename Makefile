@@ -1,6 +1,8 @@
 include flow/config.mk
 include tools/tools.mk
 include eco/eco.mk
+include eco/1.2/eco.mk
+include eco/1.2/bench.mk
 -include model/model.mk
 
 # read the design's file list once
@@ -23,8 +25,8 @@ CONGESTION_PICTURE = runs/images/$(DESIGN)_$(VARIANT)_congestion.png
 VIEWS = $(RUN)/views/$(DESIGN)
 VIEW_CORNERS = SS TT FF
 OUTLINES = base strip
-SIGNOFF_CONFIG_base = signoff/dddc.toml
-SIGNOFF_CONFIG_strip = signoff/dddc_strip.toml
+SIGNOFF_CONFIG_base = signoff/dddc_$(SIGNOFF_RELEASE).toml
+SIGNOFF_CONFIG_strip = signoff/dddc_strip_$(SIGNOFF_RELEASE).toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 
 export FUNC_SDC SHIFT_SDC
@@ -89,7 +91,7 @@ views_settings = $(layout_settings) VIEW_CORNERS corner_libs MACRO_LIBS
 STAGES = synth floorplan place cts scan_hold global_route route eco final gds picture congestion views $(ECO_STAGES)
 STAMP_MANIFEST = $(RUN)/stamps.manifest
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
-stamp_folder = $(if $(filter synth,$(1)),$(SYNTH_DIR),$(if $(filter eco_synth eco_netlist,$(1)),$(ECO_SYNTH_DIR),$(RUN)))
+stamp_folder = $(if $(filter synth,$(1)),$(SYNTH_DIR),$(if $(filter eco_synth eco_netlist,$(1)),$(ECO_SYNTH_DIR),$(if $(filter eco12_synth eco12_netlist,$(1)),$(ECO12_SYNTH_DIR),$(RUN))))
 real_stamp = $(call stamp_folder,$(1))/$(1).stamp
 stamp = $(call stamp_folder,$(1))/$(if $(DRY_RUN),dry_run/)$(1).stamp
 
@@ -100,7 +102,7 @@ endef
 stage_record = stamp $(call real_stamp,$(stage))$(newline)$(foreach path,$($(stage)_files),file $(path)$(newline))$(foreach \
   name,$($(stage)_settings),setting $(name) = $(subst $(newline), ,$($(name)))$(newline))
 
-$(shell mkdir -p $(RUN) $(SYNTH_DIR) $(ECO_SYNTH_DIR))
+$(shell mkdir -p $(RUN) $(SYNTH_DIR) $(ECO_SYNTH_DIR) $(ECO12_SYNTH_DIR))
 $(file >$(STAMP_MANIFEST),$(foreach stage,$(STAGES),$(stage_record)))
 stamp_output := $(shell python3 scripts/stamp.py $(if $(DRY_RUN),--dry-run) $(STAMP_MANIFEST))
 ifneq ($(.SHELLSTATUS),0)
@@ -295,9 +297,9 @@ check-bad-case:
 	grep -q "^FAIL  pin sides and zones" $(BUILD)/check_bad_case.txt
 	grep -q "^FAIL  macro orientation" $(BUILD)/check_bad_case.txt
 
-# the sources' checks: the bench on the RTL, its mutants and its coverage
-bench: $(ECO_DESIGN)
-	signoff run signoff/dddc.toml -j 6 --out $(BUILD)/signoff/sources --only lock,design,bench,mutants,coverage
+# the sources' checks of the newest release: the bench on the RTL, its mutants and its coverage
+bench: $(ECO12_DESIGN)
+	signoff run signoff/dddc_1.2.toml -j 6 --out $(BUILD)/signoff/sources --only lock,design,bench,mutants,coverage
 
 # every step runs, so that one landing shows all that fails; the sources' checks go beside the flow
 ci:
@@ -308,26 +310,44 @@ ci-flow:
 	$(MAKE) place || status=1; \
 	$(MAKE) -k -j 2 equivalence-synthesis early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
 	  pin-compare-bad check-views-bad top-read-bad port-buffers-bad equivalence equivalence-bad eco-equivalence \
-	  eco-netlist-proof eco-bench-bad || status=1; \
+	  eco-netlist-proof eco-bench-bad eco12-equivalence eco12-netlist-proof eco12-bench-bad || status=1; \
+	$(MAKE) -k fourstate fourstate-bad $(RELEASE_SOURCES_1.2) CHECKS=$(BUILD)/checks/release_1.2 || status=1; \
 	$(MAKE) floorplan VARIANT=strip || status=1; \
 	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def || status=1; \
 	exit $$status
 
 # Both outlines are laid out from the one netlist and signed off one after the other, because a whole
 # sign-off run takes up to 36 GB. Every outline and every check runs, and any one failing fails the target.
-signoff: $(NETLIST) $(ECO_NETLIST) $(ECO_PATCHED_NETLIST) $(ECO_DESIGN)
+# SIGNOFF_RELEASE picks the release (1.0, 1.1 or 1.2, the newest by default); each has its configurations
+# in signoff/ and its own checks of the project.
+SIGNOFF_INPUTS_1.0 = $(NETLIST)
+SIGNOFF_INPUTS_1.1 = $(NETLIST) $(ECO_NETLIST) $(ECO_PATCHED_NETLIST) $(ECO_DESIGN)
+SIGNOFF_INPUTS_1.2 = $(SIGNOFF_INPUTS_1.1) $(ECO12_NETLIST) $(ECO12_PATCHED_NETLIST) $(ECO12_DESIGN)
+signoff: $(SIGNOFF_INPUTS_$(SIGNOFF_RELEASE))
 	status=0; \
 	for outline in $(OUTLINES); do \
 	  $(MAKE) -k signoff-outline VARIANT=$$outline || status=1; \
 	done; \
 	exit $$status
 
+second_outline = $(filter strip,$(VARIANT))
+RELEASE_CHECKS_1.0 = $(if $(second_outline),pin-compare netlist-equivalence netlist-equivalence-bad)
+RELEASE_CHECKS_1.1 = eco-proof eco-proof-bad $(if $(second_outline),pin-compare chain-order netlist-equivalence \
+  netlist-equivalence-bad)
+RELEASE_CHECKS_1.2 = eco12-proof eco12-proof-bad $(if $(second_outline),pin-compare eco12-chain-order \
+  eco12-netlist-equivalence eco12-netlist-equivalence-bad)
+RELEASE_SOURCES_1.0 = ECO_SOURCES=. ECO_DESIGN=design.json
+RELEASE_SOURCES_1.1 =
+RELEASE_SOURCES_1.2 = ECO_SOURCES=$(ECO12_SOURCES) ECO_DESIGN=$(ECO12_DESIGN)
+RELEASE_CHAINS_1.0 = $(CTS).log
+RELEASE_CHAINS_1.1 = $(ECO_LAYOUT).log
+RELEASE_CHAINS_1.2 = $(METAL_EDIT).log
+
 # the whole sign-off of one outline, then the project's own checks on its final layout and netlist; the
 # second outline is also held to the base's pins and chains
 signoff-outline: $(SHIPPED).gds $(PICTURE) $(CONGESTION_PICTURE) views
-	$(MAKE) -k signoff-run check-final fourstate scan-shift check-views top-read eco-proof eco-proof-bad \
-	  $(if $(filter strip,$(VARIANT)),pin-compare chain-order netlist-equivalence netlist-equivalence-bad) \
-	  SCAN_NETLIST=$(SHIPPED).v SCAN_CHAINS=$(ECO_LAYOUT).log
+	$(MAKE) -k signoff-run check-final fourstate scan-shift check-views top-read $(RELEASE_CHECKS_$(SIGNOFF_RELEASE)) \
+	  SCAN_NETLIST=$(SHIPPED).v SCAN_CHAINS=$(RELEASE_CHAINS_$(SIGNOFF_RELEASE)) $(RELEASE_SOURCES_$(SIGNOFF_RELEASE))
 
 # pins of the two outlines' final layouts, by edge
 PIN_BASE ?= $(BUILD)/base/$(notdir $(SHIPPED)).def
@@ -381,3 +401,4 @@ clean:
 
 include tests/checks.mk
 include eco/rules.mk
+include eco/1.2/rules.mk

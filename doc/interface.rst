@@ -758,7 +758,7 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
    * - 0x000
      - ``ID``
      - RO
-     - 0xDDDC0002
+     - 0xDDDC0003
      - identification
    * - 0x004
      - ``CTRL``
@@ -776,7 +776,7 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
      - W1C
      - 0
      - [0] corrected line seen, [1] uncorrectable line seen, [2] DFI data with no
-       outstanding read, [3] error log at its threshold
+       outstanding read, [3] error log at its threshold, [4] error log refused an entry
    * - 0x010
      - ``MARK_THRESHOLD``
      - RW
@@ -907,14 +907,15 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
 
 Addresses 0x05C, 0x078, 0x07C and every address from 0x08C up are not mapped.
 
-``LOG_THRESHOLD``, ``IRQ_STATUS`` bit 3 and ``CTRL`` bit 5 exist from release 1.1, which
-reads ``ID`` 0xDDDC0002. Release 1.0 reads 0xDDDC0001, and 0x04C is not mapped in it.
+``IRQ_STATUS`` bit 4 exists from release 1.2, which reads ``ID`` 0xDDDC0003.
+``LOG_THRESHOLD``, ``IRQ_STATUS`` bit 3 and ``CTRL`` bit 5 exist from release 1.1, which reads
+0xDDDC0002. Release 1.0 reads 0xDDDC0001, and 0x04C is not mapped in it.
 
 The nine counters are 32 bits and saturate. A write of any value clears one. Every line
 counts, demand and scrub alike, and ``CANCEL_COUNT`` counts each entry cancelled.
 
-``irq_ce`` is high while ``IRQ_STATUS`` bit 0 and ``irq_ce_en`` are both set, or bit 3 and
-``irq_log_en`` are both set. ``irq_ue`` is high while bit 1 or bit 2 is set and
+``irq_ce`` is high while ``IRQ_STATUS`` bit 0 and ``irq_ce_en`` are both set, or bit 3 or bit 4
+is set together with ``irq_log_en``. ``irq_ue`` is high while bit 1 or bit 2 is set and
 ``irq_ue_en`` is set. Both are levels, registered in ``pclk`` after two synchronizer
 stages, and they stay high until software clears the status bits or the enable.
 
@@ -922,8 +923,19 @@ stages, and they stay high until software clears the status bits or the enable.
 ``LOG_THRESHOLD``. A clear while that holds loses to the set of the same cycle, as for any
 event, so the bit stays set. Once pops take the count below the threshold, the bit stays
 set until it is cleared. A threshold of 0, or of more than 128, never sets it, because the
-log holds 128 entries. ``irq_log_en`` resets to 0, so software written for release 1.0
-sees no new interrupt.
+log holds 128 entries.
+
+``IRQ_STATUS`` bit 4 is set by every entry that the log refuses, the event that
+``LOG_DROP_COUNT`` counts, also once that count has saturated. A line whose status is not
+clean is appended or refused in cycle 9 of the line, cycle 0 being its cycle on
+``dfi_rddata``, and the bit is set at the edge that ends cycle 9. A write-one-to-clear of bit 4
+performed in that same cycle loses to the set, so the bit stays set, and one performed in cycle
+10 or later clears it. A clear of ``LOG_DROP_COUNT`` performed in cycle 9 wins over the count of
+that refusal, as for every counter, while bit 4 is still set. A clean line makes no entry and is
+never refused.
+
+``irq_log_en`` resets to 0, so software written for release 1.0 sees no interrupt from bit 3 or
+bit 4.
 
 ``MARK_CMD`` with both bits set performs the write. ``COUNT_CMD`` with both bits set reads
 the entry and clears it in one command. Software polls the busy bit before reading

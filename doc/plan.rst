@@ -430,8 +430,10 @@ lines alike. A full log stops, and every entry that it refuses is counted in
 ``LOG_DROP_COUNT``. Reading ``LOG_LO`` pops the oldest entry and latches its high word into
 ``LOG_HI``, so an entry never tears across the two reads. From release 1.1 the register
 file compares the count of held entries with ``LOG_THRESHOLD`` and sets ``IRQ_STATUS`` bit
-3, which can raise ``irq_ce``, so software can empty the log before it refuses entries
-(interface specification, section Registers).
+3, which can raise ``irq_ce``, so software can empty the log before it refuses entries. From
+release 1.2 every refused entry also sets ``IRQ_STATUS`` bit 4, which ``irq_log_en`` forwards
+to ``irq_ce`` as it does bit 3, so software learns of lost entries without polling
+``LOG_DROP_COUNT`` (interface specification, section Registers).
 
 Table clear
 -----------

@@ -1,12 +1,3 @@
-# Release 1.1: each outline's released layout with the functional ECO, and as synthesized netlist the
-# released one with the same patch. A resynthesis of the changed RTL maps much of the encoder's and the
-# syndrome's parity trees anew, which equiv left undecided at 67 registers (run try-base); make signoff
-# proves the patched netlist equal to that resynthesis and to the new RTL with the equivalence checker.
-[files]
-synth = "$build/eco_synth/dddc_patched.v"
-def = "$build/$variant/7_final.def"
-gds = "$build/$variant/7_final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/dddc_func.sdc"]
@@ -91,15 +82,6 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.0]
 load_ff = 5.0
-
-# hand-off views, committed by make views-commit
-[[rebuilt]]
-committed = "views/$variant/dddc.lef"
-built = "$build/$variant/views/dddc.lef"
-
-[[rebuilt]]
-committed = "views/$variant/dddc_*.lib"
-built = "$build/$variant/views/dddc_*.lib"
 
 [[macro]]
 name = "fakeram7_64x256"

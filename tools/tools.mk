@@ -20,3 +20,7 @@ ECO_REPAIR_HOOK = tools/eco_repair.tcl
 FUNCTIONAL_ECO_REPAIR_HOOK = tools/functional_eco_repair.tcl
 export ROUTE_REPAIR_HOOK ECO_REPAIR_HOOK FUNCTIONAL_ECO_REPAIR_HOOK
 run_netlist_equivalence = tools/netlist_equivalence.sh $(1) $(2) $(3)
+
+# the mapper of the spare patch of release 1.2: a function onto the spare cells' Liberty
+SPARE_MAPPER = tools/map_spares.sh
+export SPARE_MAPPER

@@ -252,8 +252,11 @@ def main():
             else:
                 loads[net].append((inst, pin))
     masters = {c[0]: c[1] for c in cells}
-    # spare flops stay off the chains, with every input on their cluster's tie cell
-    flops = {name for name, master in masters.items() if master.startswith("SDFH") and not name.startswith("spare_")}
+    # Spare flops stay off the chains, with every input on their cluster's tie cell. One that a metal-only
+    # patch used has its inputs on logic and counts as a register.
+    on_logic = {inst for net, pins in loads.items() if not re.match(r"^spare_\d+_low$", net) for inst, _ in pins}
+    flops = {name for name, master in masters.items()
+             if master.startswith("SDFH") and (not name.startswith("spare_") or name in on_logic)}
     def next_stage(net):
         """The scan input or scan output that a net reaches through buffers and inverters."""
         frontier, seen, found = [net], set(), []

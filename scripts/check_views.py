@@ -220,8 +220,13 @@ def main():
         libraries = [read_liberty(path) for path in args.liberty]
         sources = {}
         if args.sources:
+            # the sources stand in the configuration or in a file that it includes
             with open(args.sources, "rb") as config:
-                sources = tomllib.load(config)["power"]["sources"]
+                settings = tomllib.load(config)
+            includes = settings.get("include", [])
+            for path in [args.sources] + ([includes] if isinstance(includes, str) else includes):
+                with open(path, "rb") as config:
+                    sources.update(tomllib.load(config).get("power", {}).get("sources", {}))
     except (OSError, KeyError, ValueError, IndexError, Unreadable) as error:
         print(f"FAIL  views unreadable: {error}")
         sys.exit(2)

@@ -22,8 +22,8 @@ eco12_synth_settings = $(synth_settings)
 # the spare patch on the synthesized netlist of 1.1, which the sign-off's equiv compares the layouts with
 ECO12_PATCHED_NETLIST = $(ECO12_SYNTH_DIR)/$(DESIGN)_patched.v
 ECO_STAGES += eco12_netlist
-eco12_netlist_files = eco/patch.py eco/1.2/spare_patch.py
-eco12_netlist_settings = CELL_LEFS MACRO_LEFS SLOW_LIBS ECO12_PATTERNS
+eco12_netlist_files = eco/patch.py eco/1.2/spare_patch.py $(SPARE_MAPPER)
+eco12_netlist_settings = CELL_LEFS MACRO_LEFS SLOW_LIBS ECO12_PATTERNS SPARE_MAPPER
 ECO12_PATTERNS = 262144
 
 # the metal-only ECO on each outline's layout of release 1.1
@@ -36,8 +36,8 @@ ECO_BOTTOM_LAYER = M2
 ECO_TOP_LAYER = M4
 export ECO_BOTTOM_LAYER ECO_TOP_LAYER
 ECO_STAGES += metal_patch metal_edit metal_route metal_splice metal_final metal_gds
-metal_patch_files = eco/patch.py eco/1.2/spare_patch.py
-metal_patch_settings = CELL_LEFS MACRO_LEFS SLOW_LIBS ECO12_PATTERNS ECO_TOP_LAYER
+metal_patch_files = eco/patch.py eco/1.2/spare_patch.py $(SPARE_MAPPER)
+metal_patch_settings = CELL_LEFS MACRO_LEFS SLOW_LIBS ECO12_PATTERNS ECO_TOP_LAYER SPARE_MAPPER
 metal_edit_files = flow/read_corners.tcl flow/metal_eco.tcl flow/checks.tcl $(FUNC_SDC)
 metal_edit_settings = $(layout_settings)
 metal_route_files = flow/metal_eco_route.tcl

@@ -391,7 +391,7 @@ chain-order:
 # RELEASE=1 holds each run to the release bars, with nothing open. A release run compares its figures
 # with the committed record and can't write it, so it replaces --record.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) $(if $(RELEASE),--release,--record)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) $(if $(RELEASE),--release,--record) $(SIGNOFF_ARGS)
 
 check-final: $(SHIPPED).def
 	python3 scripts/check_floorplan.py --def $(SHIPPED).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)

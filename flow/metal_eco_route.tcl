@@ -121,6 +121,9 @@ foreach name [dict keys $stubs] {
   }
 }
 puts "metal eco route: [llength $high] nets with stubs have wire above $::env(ECO_TOP_LAYER): $high"
+set high_file [open $::env(OUT).high w]
+puts $high_file [join $high \n]
+close $high_file
 
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER) -clock $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 set routed_nets [concat $whole [lmap name [dict keys $stubs] {expr {$name in $high ? [continue] : $name}}]]

@@ -1,7 +1,8 @@
 """Put the routes of the nets that a metal-only patch changed into the patched layout's DEF.
 
 A net routed again whole takes the new routes in place of none. A net with stubs takes the router's
-wires, which may add or move shapes only up to the patch's top layer. The layers that change are
+wires, which may add or move shapes only up to the patch's top layer, or up to the flow's where the
+net already had wire above the patch's. The layers that change are
 printed, the old wires of the nets routed again whole included. Every other net is copied as it is.
 """
 
@@ -124,6 +125,7 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF of the scratch design with the new routes")
     parser.add_argument("--nets", required=True, help="the nets routed whole and with stubs")
     parser.add_argument("--top-layer", required=True, help="highest metal on which the router may draw or move wire")
+    parser.add_argument("--flow-top-layer", default="M7", help="highest metal of the flow's routing")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -141,6 +143,10 @@ def main():
     top = layer_level(args.top_layer)
     moved = []
     drawn = set()
+    high_drawn = set()
+    flow_top = layer_level(args.flow_top_layer)
+    high_path = args.routed.replace(".def", ".high")
+    high = {line.strip() for line in open(high_path) if line.strip()}
     before = read_shapes(args.routed.replace(".def", ".before"))
     after = read_shapes(args.routed.replace(".def", ".after"))
     text = open(args.patched).read()
@@ -173,7 +179,7 @@ def main():
             sys.exit(f"net {plain} has stubs but no wires")
         if plain in stubs:
             uncovered = [box for box in before[plain] if not covered(box, after[plain])]
-            outside = [box for box in uncovered if layer_level(box[0]) > top]
+            outside = [box for box in uncovered if layer_level(box[0]) > (flow_top if plain in high else top)]
             if outside:
                 sys.exit(f"net {plain}: the router moved {len(outside)} of its old shapes above {args.top_layer}, "
                          f"first {outside[0]}")
@@ -183,7 +189,8 @@ def main():
                              + ", ".join(sorted({box[0] for box in uncovered})))
             added = [box for box in after[plain] if not covered(box, before[plain])]
             touched.update(box[0] for box in added)
-            drawn.update(box[0] for box in added + uncovered)
+            # a net that already had wire above the patch's top layer is completed with the flow's
+            (high_drawn if plain in high else drawn).update(box[0] for box in added + uncovered)
         else:
             touched.update(statement_layers(statement) for statement in new)
             drawn.update(statement_layers(statement) for statement in new)
@@ -203,6 +210,11 @@ def main():
         print(f"splice: {line}")
     if any(max(metal_levels(name)) > top for name in drawn):
         sys.exit(f"the router drew or moved wire above {args.top_layer}: {sorted(drawn)}")
+    if any(max(metal_levels(name)) > flow_top for name in high_drawn):
+        sys.exit(f"the router drew or moved wire above {args.flow_top_layer}: {sorted(high_drawn)}")
+    above = sorted({name for name in high_drawn if max(metal_levels(name)) > top})
+    if above:
+        print(f"splice: stubs of nets that had wire above {args.top_layer} drew on {' '.join(above)}")
     metals = sorted({f"M{level}" for name in touched for level in metal_levels(name)}, key=lambda name: int(name[1:]))
     cuts = sorted({f"V{level}" for name in touched if not re.match(r"^M\d+$", name)
                    for level in [min(metal_levels(name))]}, key=lambda name: int(name[1:]))

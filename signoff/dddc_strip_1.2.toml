@@ -4,14 +4,15 @@ name = "dddc-1.2-$variant"
 design = "build/eco12/design.json"
 
 # Release 1.2 is a metal-only ECO on this outline's layout of release 1.1: every cell and filler stays
-# where it is, and the layers that the patch's routes do not touch keep every wire and via. M5 and V4
-# change here, not in the base, because the net into the irq_ce_level patch point (eco_127/A3) runs
-# on M5 in this outline and is routed again whole. The base's pins and chains are held by the pin
-# comparison and the chain order check, and its logic by the netlist equivalence (make signoff).
+# where it is, and the layers that the patch's routes do not touch keep every wire and via. M5, M6, V4
+# and V5 change here, not in the base: the net into the irq_ce_level patch point (eco_127/A3) runs on
+# M5 in this outline and is routed again whole, and the stub to a new pin of net16659, which already
+# ran above M4, was routed over M5 and M6. The base's pins and chains are held by the pin comparison
+# and the chain order check, and its logic by the netlist equivalence (make signoff).
 [frozen]
 start = "$build/strip/7_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
 reason = "release 1.2 is a metal-only ECO on the spare cells of release 1.1"
 # the spare flop that holds IRQ_STATUS bit 4 joins the clock tree as a new sink
 except = ["spare_41_11_SDFHx1"]

@@ -16,46 +16,33 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 | release | commit | tag | what it is | sign-off |
 |---|---|---|---|---|
 | 1.0 | 2b247f45b0e0a94cb8b33381e930d44216458761 | `v1.0` | the frozen RTL of commit b74456c in both outlines | SIGNOFF PASS in the release runs `release-1.0` and `release-1.0s` (`runs/release-1.0.rst`) |
+| 1.2 | not released | | `IRQ_STATUS` bit 4, a metal-only ECO on the spares of 1.1 | not signed off (section Status) |
 | 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (built and signed off); release runs at e3d517aaa14bad5387dd21e4d29b309b9a77cc53 (57afcf2 with records only) | `v1.1`, on the commit that adds the release record | 1.0 with `LOG_THRESHOLD` and the error log's interrupt, as a functional ECO on the 1.0 layouts, with spare cells | SIGNOFF PASS in `signoff-04` and `signoff-04s` and in the release runs `release-1.1r` (base) and `release-1.1s` (second revision), both with the lock check, and `release-1.1` (base, earlier commit) (`runs/release-1.1.rst`) |
 
 The commits are given in full because a tag may not travel with a copy of the repository.
 
 ## Status
 
-Release 1.1 adds `LOG_THRESHOLD` (0x04C, reset 96), `IRQ_STATUS` bit 3, set while the error log
-holds at least a nonzero threshold of entries, and `CTRL` bit 5 `irq_log_en`, which joins that bit
-to `irq_ce`. `ID` reads 0xDDDC0002. No port changes. The frozen RTL and bench of release 1.0 stay as
-they are, so that `make` rebuilds the 1.0 layouts from them, and the changes of 1.1 are the patches
-`eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy. The RTL of release 1.1 is the
-RTL of b74456c with `eco/rtl.patch`, frozen at commit b4b34f7.
+Release 1.2 (work in progress, not signed off): `IRQ_STATUS` bit 4 is set on every entry that the full
+error log refuses and is forwarded to `irq_ce` with `irq_log_en`; `ID` reads 0xDDDC0003. The RTL and
+bench changes are `eco/1.2/rtl.patch` and `eco/1.2/bench.patch`; the metal-only ECO on the spare cells
+of 1.1 is `make metal-final` (`eco/README.rst`, `runs/eco-02-metal-only.rst`). Sign-off configurations
+now exist for each release and outline (`signoff/dddc_1.0.toml`, `dddc_1.1.toml`, `dddc_1.2.toml` and
+the `dddc_strip_*` ones); `make signoff` signs off 1.2 and `SIGNOFF_RELEASE=1.0` or `1.1` an earlier
+release.
 
-The change goes into the routed 1.0 layouts of both outlines as a functional ECO (`runs/eco-01-log-threshold.rst`):
-10 new scan flops and 236 gates copied from a synthesis of the new RTL, 132 gates of the old cones
-swept, the same in both outlines, with every 1.0 cell locked in place, and clusters of spare cells
-within 19.1 um of every cell (`doc/spares.rst`). The sign-off's `frozen` check holds each outline's
-1.0 layout: 0 cells moved and no change to pins, pin order, outline, ports or clock tree beyond the
-listed new flops, spares and swept cells.
-
-Figures of release 1.1 come from `make signoff` on a clean clone of commit 57afcf2, with an empty
-build folder and home, which rebuilt both 1.0 outlines, applied the ECO and ran the recorded whole
-sign-offs `signoff-04` (base) and `signoff-04s` (second revision) with the project's checks
-(`runs/signoff-04-whole.rst`; the second revision's sign-off was killed for want of memory in that
-call and ran again alone on the same build), and from the release runs `release-1.1`, `release-1.1r`
-and `release-1.1s` on the same build (`runs/release-1.1.rst`), unless another run is named. The
-base's routed DEF of 1.0 in that clone has the sha256 of release 1.0 (e2535e87...), and the patched
-DEFs equal those of the working runs.
-
-- Closed: release 1.0 as before; release 1.1 in both outlines (issue 12): the specification of 1.1
-  (interface specification, section Registers), its bench case, which fails on the 1.0 RTL (`make
-  eco-bench-bad`) and passes on the new one, the functional ECO of both outlines with its proofs (the
-  patched routed netlists against the new synthesis, and the patched released netlist against the
-  new synthesis and the new RTL), spare cells, the `[frozen]` tables, the committed views held by the
-  sign-off's `rebuilt` check, the specification's budgets and power grid at the released figures, the
-  release runs of both outlines and the tag `v1.1`. The setup moves against 1.0 (base -1.4 ps,
-  second revision +2.6 ps) come from the port budgets' reference register, which the constraints pick
-  at the mean clock arrival, not from the patch (`runs/signoff-04-whole.rst`, runs `slack-10`,
-  `slack-10s`, `clock-ref-01`, `clock-ref-01s`).
-- Open: nothing of issue 12. The weaknesses below stay.
+- Closed: releases 1.0 and 1.1 as below (figures of 1.1 from commit 57afcf2). For 1.2, in working
+  runs at commit 59eae3d: the bench case (fails on the RTL of 1.1 in `make eco12-bench-bad`), the
+  patched synthesized netlist proved equal to the synthesis of the 1.2 RTL, both outlines patched from
+  12 spares each with 0 router markers and the flow's setup and hold equal to 1.1's, and, on the
+  previous patch mapping, the project's proofs, scan shift, pin and chain checks and the sign-off's
+  frozen check of both outlines.
+- Open: the whole sign-off of release 1.2 on commit 59eae3d in both outlines (the runs were started
+  from a clean clone and stopped unfinished for want of session time); a whole sign-off of the base on
+  the previous patch mapping (commit b5c8e1b) gave SIGNOFF PASS with 30 checks passed, but its output
+  was removed with its build folder and that layout is superseded. No release run, no tag `v1.2`, and
+  the README's figures below are still those of 1.1. The second revision's patch changes M1 to M6 and
+  V1 to V5, the base's M1 to M4 and V1 to V3 (`runs/eco-02-metal-only.rst`).
 
 Known weaknesses:
 
@@ -126,8 +113,8 @@ The test command, run by `.ci/run` on every landing, is
 
     make ci
 
-It runs the sign-off command on the sources of release 1.1 (`signoff run signoff/dddc.toml --only
-lock,design,bench,mutants,coverage`, on the frozen sources with the patches of `eco/`), the flow of
+It runs the sign-off command on the sources of release 1.1 (`signoff run signoff/dddc_1.2.toml --only
+lock,design,bench,mutants,coverage`, on the frozen sources with the patches of `eco/` and `eco/1.2/`), the flow of
 the released layout through placement with its own stops (an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro, an unconnected supply, a port that meets logic without a
 buffer), the equivalence proofs of the released synthesized netlist against the released RTL from

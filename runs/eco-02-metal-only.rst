@@ -8,6 +8,13 @@ RTL of 1.2 is the RTL of 1.1 with ``eco/1.2/rtl.patch``, frozen at the commit th
 change goes into the routed layouts of 1.1 in metal alone: every cell and filler of 1.1 stays where it
 is, and the logic is built from the spare clusters that 1.1 placed.
 
+Note: the tables of spares and routes below come from the working runs with an earlier mapper. The
+committed patch maps its functions with the synthesis tool (commit 59eae3d): ``irq_status[4]`` takes 4
+gates (NOR2 x2, OAI21, INV), so each outline uses 12 spares (base clusters 95, 49 and 41; second
+revision 41, 47 and 94), and in the second revision a stub to ``net16659`` was routed over M5 and M6,
+so that outline changes M1 to M6 and V1 to V5. Flow timing is the same as in the table below. The
+whole sign-off of that commit was not completed.
+
 Figures of this record come from the working runs ``eco-02`` (base) and ``eco-02s`` (second revision)
 of ``make metal-final`` on the 1.1 layouts that ``make signoff`` rebuilt from a clean clone of 57afcf2,
 unless a sign-off run is named.

@@ -258,14 +258,16 @@ clock gates whose test enable is ``scan_en``.
      - Length
    * - 0 to 30
      - ``clk``
-     - 747 or 748 flops, 23,161 in all (release 1.0: 746 or 747, 23,151)
+     - 747 or 748 flops, 23,162 in all (release 1.1: 23,161; release 1.0: 746 or 747, 23,151)
    * - 31
      - ``pclk``
      - 92 flops
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched in the base
 outline, and the second revision keeps them flop for flop. In release 1.1 the ten new flops end
-chains 25 to 30 and 0 to 3, one each, in both outlines. The spare flops are on no chain. No chain crosses between the clocks,
+chains 25 to 30 and 0 to 3, one each, in both outlines. In release 1.2 the spare flop that
+holds ``IRQ_STATUS`` bit 4 joins chain 21 between ``counter[0][5]`` and ``counter[0][4]``. The other
+spare flops are on no chain. No chain crosses between the clocks,
 so the chains have no lockup latches. Each flop inverts the shifted value, so the polarity of
 each chain is taken from the routed netlist.
 
@@ -368,11 +370,26 @@ within 19.1 um (base) or 19.0 um (second revision) of a cluster. The base has 10
 second revision 105. Their places are listed in the generated document dddc spare cells, against
 which a metal-only change is checked.
 
+Release 1.2
+===========
+
+Release 1.2 adds ``IRQ_STATUS`` bit 4, set on every entry that the full error log refuses and
+forwarded to ``irq_ce`` with ``irq_log_en``, and reads ``ID`` 0xDDDC0003 (interface specification,
+sections Registers and Interrupts). It is a metal-only ECO on the routed layouts of release 1.1:
+every cell, filler and tie cell of 1.1 keeps its place, master and orientation in both outlines, and
+the logic is built from 12 spare cells of each outline (ten gates, a buffer and a scan flop from the
+three nearest clusters), rewired by metal. The new status flop is a spare scan flop on the clock leaf
+of the other ``IRQ_STATUS`` flops; it joins ``clk`` chain 21 between ``counter[0][5]`` and
+``counter[0][4]``, so that chain holds 748 flops. The patch changes M1 to M4 and V1 to V3 in the base
+and M1 to M6 and V1 to V5 in the second revision; M7 to M9 and the power grid are untouched in both.
+The used spares are marked in the generated document dddc spare cells. The run record ``eco-02``
+gives the method and figures.
+
 Views
 =====
 
 ``make views VARIANT=base`` and ``make views VARIANT=strip`` write the views of one outline from
-its routed layout of release 1.1 into ``build/flow/base/views/`` and ``build/flow/strip/views/``.
+its routed layout of release 1.2 into ``build/flow/base/views/`` and ``build/flow/strip/views/``.
 The Liberty and SPEF views are written one corner to a session, so that no view carries another
 corner's delays, and the corner-free views come from the SS session. The abstract LEF and the three
 Liberty views of each outline are also committed under ``views/base/`` and ``views/strip/``, written
@@ -414,10 +431,10 @@ bumps, and the pin comparison between the outlines.
 Results
 =======
 
-Each figure comes from the run named in its row. The figures are those of release 1.1, from
-``signoff-04`` and ``signoff-04s``; those of release 1.0 are in its run record and the README.
-Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted parasitics, propagated
-clocks and 5% OCV. Power and IR drop are at TT on the activity of the sustained workload.
+Each figure comes from the run named in its row. The figures are those of release 1.2, from
+``signoff-05`` and ``signoff-05s``; those of releases 1.0 and 1.1 are in their run records and the
+README. Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted parasitics,
+propagated clocks and 5% OCV. Power and IR drop are at TT on the activity of the sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -428,55 +445,55 @@ clocks and 5% OCV. Power and IR drop are at TT on the activity of the sustained 
      - Second revision
      - Run
    * - sign-off verdict
-     - PASS
-     - SIGNOFF PASS (29 passed)
-     - signoff-04, signoff-04s, release-1.1
+     - SIGNOFF PASS (30 passed)
+     - SIGNOFF PASS (30 passed)
+     - signoff-05, signoff-05s
    * - worst setup slack, functional mode at SS (ps)
-     - +22.5
-     - +22.5 ps
-     - signoff-04, signoff-04s
+     - +25.1
+     - +20.7
+     - signoff-05, signoff-05s
    * - worst hold slack at FF, both modes (ps)
      - +7.5
-     - +8.5 ps
-     - signoff-04, signoff-04s
+     - +8.5
+     - signoff-05, signoff-05s
    * - static IR drop on ``VDD`` and ``VSS``, at most 3% each (%)
      - 2.08 and 2.55
-     - 2.85% and 2.85%
-     - signoff-04, signoff-04s
+     - 2.85 and 2.85
+     - signoff-05, signoff-05s
    * - power, of it in the SRAM macros (mW, estimate)
      - 113.0 and 64.9
-     - 113.6 mW (64.9 in SRAMs)
-     - signoff-04, signoff-04s
+     - 113.6 and 64.9
+     - signoff-05, signoff-05s
    * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
        most 56% second revision, spares counted (%)
      - 49.3
      - 52.2
-     - floorplan check in make signoff of signoff-04
+     - floorplan check in the make signoff of signoff-05
    * - placed cells, with the tree, repair buffers and spares (at most 100,000 at synthesis)
      - 103,985
      - 105,912
-     - signoff-04, signoff-04s
+     - signoff-05, signoff-05s
    * - equivalence of the routed netlist with the new RTL and its synthesis
      - sign-off rtl and equiv checks passed; proved equal to the new synthesis
      - sign-off rtl and equiv checks passed; proved equal to the new synthesis
-     - signoff-04, signoff-04s
+     - signoff-05, signoff-05s
    * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
      - reference
      - equal
-     - make signoff of signoff-04
+     - make signoff of signoff-05
    * - scan chains the same as the base's
      - reference
-     - the base's, flop for flop (make chain-order)
-     - make signoff of signoff-04
+     - the base's, flop for flop (make eco12-chain-order)
+     - make signoff of signoff-05
    * - pin comparison with the base
      - reference
      - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower
-     - make signoff of signoff-04
+     - make signoff of signoff-05
    * - boundary slack from the Liberty views against flat timing of a small top level,
        largest difference, tolerance 10 ps (ps)
      - setup 2.1, hold 1.4
      - setup 3.4, hold 2.6
-     - make top-read in the make signoff of signoff-04
+     - make top-read in the make signoff of signoff-05
 
 
 Known limits

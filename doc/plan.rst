@@ -637,7 +637,8 @@ of their own. The limit was 650 in the plan, for about 20,000 flops. The first s
 counted 23,247 (run ``place-06``), which needs ``clk`` chains of 747. The 31 chains hold
 at most 23,250 ``clk`` flops, so about 100 more would need a new limit. Release 1.1 adds ten
 ``clk`` flops by ECO, one at the end of each of the ten shortest ``clk`` chains, which then hold
-747 or 748. They stay off the ``pclk`` chain, whose ends are timed against ``pclk``. In ``shift`` mode
+747 or 748. They stay off the ``pclk`` chain, whose ends are timed against ``pclk``. Release 1.2
+puts one spare scan flop into chain 21 by metal, which then holds 748. In ``shift`` mode
 ``scan_en`` and ``test_mode`` are high and both clocks come from the tester at 100 MHz, so
 a full load takes 750 cycles (7.5 us).
 

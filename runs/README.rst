@@ -43,6 +43,8 @@ slack-10      base      timing     +23.9      0           +6.8      not read   n
 slack-10s     strip     timing     +19.9      0           +8.5      not read   not read   not read
 release-1.1s  strip     released   +22.5      0           +8.5      0          0          28,800
 release-1.1r  base      released   +22.5      0           +7.5      0          0          28,655
+signoff-05    base      signed     +25.1      0           +7.5      0          0          28,655
+signoff-05s   strip     signed     +20.7      0           +8.5      0          0          28,800
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -58,6 +60,10 @@ figures of their whole sign-off runs ``signoff-03`` and ``signoff-03s``.
 ``slack-10`` and ``slack-10s`` are the sign-off's timing group alone (``--only timing``) on the 1.0
 layouts, for the comparison with 1.1 in ``signoff-04-whole.rst``, with ``clock-ref-01`` and
 ``clock-ref-01s``, the port budgets' reference register measured by ``scripts/clock_reference.tcl``.
+``signoff-05`` and ``signoff-05s`` are the whole sign-off of release 1.2, the metal-only ECO, which
+adds no cell, so area is that of 1.1; ``clock-ref-02`` and ``clock-ref-02s`` measure the reference
+register on the sign-off outputs of ``signoff-05`` and ``signoff-05s`` (``signoff-05-whole.rst``). ``eco-02`` and ``eco-02s`` were working
+runs of the 1.2 patch, not signed off (``eco-02-metal-only.rst``).
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
 that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
@@ -91,6 +97,9 @@ Records
 - ``eco-01-log-threshold.rst``: release 1.1 as a functional ECO on both released layouts, the
   patch's method and size, the first sign-off of the patched base (``try-base``) and its three faults,
   and the spare cells.
+- ``eco-02-metal-only.rst``: release 1.2 as a metal-only ECO on the spare cells of 1.1: the bench
+  case, the patch points, the spares used, the nets routed again and the layers changed.
+- ``signoff-05-whole.rst``: the whole sign-off of release 1.2 in both outlines against 1.1.
 - ``signoff-04-whole.rst``: the whole sign-off of release 1.1 in both outlines against 1.0.
 - ``release-1.1.rst``: the release runs of 1.1, ``release-1.1`` and ``release-1.1r`` (base) and
   ``release-1.1s`` (second revision): SIGNOFF PASS for both outlines.

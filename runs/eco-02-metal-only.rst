@@ -8,16 +8,12 @@ RTL of 1.2 is the RTL of 1.1 with ``eco/1.2/rtl.patch``, frozen at the commit th
 change goes into the routed layouts of 1.1 in metal alone: every cell and filler of 1.1 stays where it
 is, and the logic is built from the spare clusters that 1.1 placed.
 
-Note: the tables of spares and routes below come from the working runs with an earlier mapper. The
-committed patch maps its functions with the synthesis tool (commit 59eae3d): ``irq_status[4]`` takes 4
-gates (NOR2 x2, OAI21, INV), so each outline uses 12 spares (base clusters 95, 49 and 41; second
-revision 41, 47 and 94), and in the second revision a stub to ``net16659`` was routed over M5 and M6,
-so that outline changes M1 to M6 and V1 to V5. Flow timing is the same as in the table below. The
-whole sign-off of that commit was not completed.
-
-Figures of this record come from the working runs ``eco-02`` (base) and ``eco-02s`` (second revision)
-of ``make metal-final`` on the 1.1 layouts that ``make signoff`` rebuilt from a clean clone of 57afcf2,
-unless a sign-off run is named.
+Figures of the patch, the routes and the flow's timing come from the layouts that ``make signoff``
+built in a clean clone of commit 59eae3d for the sign-off runs ``signoff-05`` (base) and
+``signoff-05s`` (second revision), ``runs/signoff-05-whole.rst``. Earlier working runs (``eco-02`` and
+``eco-02s``, on the 1.1 layouts rebuilt from a clean clone of 57afcf2) mapped the logic with a
+script of the project's own and used 13 spares an outline; their figures are kept only where this
+record says so.
 
 The bench
 ---------
@@ -76,7 +72,7 @@ Sink                        Point         Slack there     Patch
 ``irq_ce_level``            eco_127/A3    658.5 ps        the old net or bit 4: INV, AO22
 ``reg_rdata[0]``            eco_209/D     244.2 ps        NAND2, INV
 ``reg_rdata[4]``            eco_373/C     285.2 ps        OAI21, INV
-``irq_status[4]``           its D         new register    INV x3, OAI21, AOI21, from the five nets that
+``irq_status[4]``           its D         new register    NOR2 x2, OAI21, INV, from the five nets that
                                                           cut its new cone, on every one of the 32 rows
 ==========================  ============  ==============  ===========================================
 
@@ -99,18 +95,22 @@ chain to 748 flops; that link adds the least wire among those whose shift net ke
 shift input comes through a spare buffer: without it the link from ``counter[0][5]``, on another clock
 leaf, held by +4.4 ps at FF in the base (working try), against +8.2 ps for the worst hold path of 1.1.
 
-Spares used, of 103 clusters in the base and 105 in the second revision (``doc/spares.rst``):
+Spares used, of 103 clusters in the base and 105 in the second revision (``doc/spares.rst``), each
+outline on its own nearest clusters (``build/flow/VARIANT/8_0_patch.txt``):
 
 ==================  ==============================================  =========================================
 Outline             Cluster: cells                                  Total
 ==================  ==============================================  =========================================
-base                95: SDFHx1, BUFx2, NAND2x1, OAI21x1, AOI21x1,   13 cells: 1 SDFHx1, 1 BUFx2, 6 INVx1,
-                    2 INVx1; 49: OAI21x1, 2 INVx1; 41: AO22x1,      1 NAND2x1, 2 OAI21x1, 1 AOI21x1, 1 AO22x1
-                    INVx1; 50: INVx1
-second revision     41: SDFHx1, BUFx2, NAND2x1, OAI21x1, AOI21x1,   the same 13
-                    2 INVx1; 47: OAI21x1, 2 INVx1; 94: AO22x1,
-                    INVx1; 69: INVx1
+base                95: SDFHx1, BUFx2, AO22x1, NAND2x1, NOR2x1,     12 cells: 1 SDFHx1, 1 BUFx2, 4 INVx1,
+                    OAI21x1, 2 INVx1; 49: OAI21x1, 2 INVx1;         1 NAND2x1, 2 NOR2x1, 2 OAI21x1, 1 AO22x1
+                    41: NOR2x1
+second revision     41: SDFHx1, BUFx2, NAND2x1, 2 NOR2x1, OAI21x1,  the same 12
+                    2 INVx1; 47: OAI21x1, INVx1; 94: AO22x1, INVx1
 ==================  ==============================================  =========================================
+
+The earlier working runs' own mapper gave ``irq_status[4]`` five gates (INV x3, OAI21, AOI21) and
+used 13 spares an outline; the synthesis tool's mapper, with a library of the spare mix alone, gives
+four.
 
 The routes
 ----------
@@ -129,19 +129,25 @@ and stops if the router drew or moved any wire above M4.
 =====================================  =======================  =======================
 Figure                                 base                     second revision
 =====================================  =======================  =======================
-nets routed again whole                21                       21
+nets routed again whole                19                       19
 nets that gained stubs                 8                        8
-old shapes of stub nets moved          13, on M2 to M4          2, on M2
-layers changed                         M1 to M4, V1 to V3       M1 to M5, V1 to V4
+old shapes of stub nets moved          17, on M2 to M4          2, on M2
+stubs above M4                         none                     ``net16659``, on M5 and M6
+layers changed                         M1 to M4, V1 to V3       M1 to M6, V1 to V5
 router markers at the end              0                        0
 =====================================  =======================  =======================
 
 M1 to M4 change because pins are reached through V1 from M2 and the changed nets run on M2 to M4.
-In the second revision M5 and V4 also change: the net at ``eco_127/A3`` runs on M5 there (it keeps to
-M4 in the base), and as it loses that pin it is routed again whole, which removes its M5 wire. Of the
-twelve points of that cone with the most slack, none whose net keeps to M4 and below in both outlines
-took a patch of the allowed size. M6 to
-M9 do not change in either outline, so M8 and M9 are untouched as required.
+Three nets that gain stubs already run above M4 in the second revision (the clock leaf
+``clknet_leaf_214_clk``, the ``scan_en`` net ``net568`` and ``net16659``, the OAI21's B input), two in
+the base (``clknet_leaf_123_clk`` and ``net168``). The router routes anew any net that has wire above
+its top layer, so these nets wait as special nets in the first pass (top layer M4) and get their stubs
+in a second pass with the flow's top layer, M7. In the second revision the stub to ``net16659`` was
+drawn on M5 and M6, which adds M5, M6, V4 and V5 to that outline's changed layers; no try was made to
+force that stub below M5 (for example by joining it to the net's M2 to M4 wire alone). M7 to M9 do
+not change in either outline, so M8 and M9 are untouched as required, and the sign-off's ``frozen``
+check holds every layer that the change does not touch (``signoff/dddc_1.2.toml`` holds M5 to M9 and
+V4 to V9 in the base; ``signoff/dddc_strip_1.2.toml`` holds M7 to M9 and V6 to V9).
 
 Timing in the flow's final report, on extracted wires:
 
@@ -155,11 +161,12 @@ hold WNS at FF              +8.2 ps      +8.2 ps      +9.2 ps      +9.2 ps
 Proofs and checks
 -----------------
 
-In working runs on both outlines, each passed: the patched synthesized netlist of 1.2 against the
-synthesis of the RTL of 1.2 (``make eco12-netlist-proof``), each patched routed netlist against that
-synthesis with the used spare flop under its register's name (``make eco12-proof``) and its bad case
-with the patch's AO22 turned into an OA22 (``make eco12-proof-bad``), the second outline's patched
-routed netlist against the base's and its bad case, the pin comparison, the chain order with the used
-spare flop under its register's name, the scan shift through all 32 chains, and the sign-off's
-``frozen`` and ``design`` checks of both 1.2 configurations. The whole sign-off is in
-``runs/release-1.2.rst``.
+In the ``make signoff`` of ``signoff-05`` and ``signoff-05s`` (a clean clone of 59eae3d), each
+passed on both outlines: the patched synthesized netlist of 1.2 against the synthesis of the RTL of
+1.2 (``make eco12-netlist-proof``, also in CI), each patched routed netlist against that synthesis
+with the used spare flop under its register's name (``make eco12-proof``) and its bad case with the
+patch's AO22 turned into an OA22 (``make eco12-proof-bad``), the scan shift through all 32 chains,
+and for the second revision its patched routed netlist against the base's with its bad case, the pin
+comparison and the chain order with the used spare flop under its register's name. Both whole
+sign-offs passed, with the ``frozen`` check holding 1.1's cells, fillers, clock tree and untouched
+layers (``runs/signoff-05-whole.rst``).

@@ -75,3 +75,41 @@ dddc-1.1-strip,setup_slack_ns,0.022512
 dddc-1.1-strip,synth_cells,83374
 dddc-1.1-strip,timed_endpoints,99749
 dddc-1.1-strip,wire_length_um,1.1539e+06
+dddc-1.2-base,bench_clean_latency_cycles,4
+dddc-1.2-base,bench_corrected_latency_cycles,10
+dddc-1.2-base,bench_cycles,5476
+dddc-1.2-base,bench_fabric_write_lines_per_kcycle,763
+dddc-1.2-base,bench_read_lines_per_kcycle,1000
+dddc-1.2-base,bench_write_lines_per_kcycle,1000
+dddc-1.2-base,cell_area_um2,16992.2
+dddc-1.2-base,core_area_um2,59403.9
+dddc-1.2-base,die_area_um2,60500
+dddc-1.2-base,excepted_endpoints,3364
+dddc-1.2-base,exceptions,21
+dddc-1.2-base,hold_slack_ns,0.007531
+dddc-1.2-base,max_delays_ns,10.889
+dddc-1.2-base,period_ns,0.889
+dddc-1.2-base,power_mw,112.96
+dddc-1.2-base,setup_slack_ns,0.025097
+dddc-1.2-base,synth_cells,83385
+dddc-1.2-base,timed_endpoints,99753
+dddc-1.2-base,wire_length_um,1.17847e+06
+dddc-1.2-strip,bench_clean_latency_cycles,4
+dddc-1.2-strip,bench_corrected_latency_cycles,10
+dddc-1.2-strip,bench_cycles,5476
+dddc-1.2-strip,bench_fabric_write_lines_per_kcycle,763
+dddc-1.2-strip,bench_read_lines_per_kcycle,1000
+dddc-1.2-strip,bench_write_lines_per_kcycle,1000
+dddc-1.2-strip,cell_area_um2,17146.5
+dddc-1.2-strip,core_area_um2,56404.3
+dddc-1.2-strip,die_area_um2,57475
+dddc-1.2-strip,excepted_endpoints,3364
+dddc-1.2-strip,exceptions,21
+dddc-1.2-strip,hold_slack_ns,0.008545
+dddc-1.2-strip,max_delays_ns,10.889
+dddc-1.2-strip,period_ns,0.889
+dddc-1.2-strip,power_mw,113.563
+dddc-1.2-strip,setup_slack_ns,0.020662
+dddc-1.2-strip,synth_cells,83385
+dddc-1.2-strip,timed_endpoints,99753
+dddc-1.2-strip,wire_length_um,1.15417e+06

@@ -45,6 +45,8 @@ release-1.1s  strip     released   +22.5      0           +8.5      0          0
 release-1.1r  base      released   +22.5      0           +7.5      0          0          28,655
 signoff-05    base      signed     +25.1      0           +7.5      0          0          28,655
 signoff-05s   strip     signed     +20.7      0           +8.5      0          0          28,800
+release-1.2r  base      released   +25.1      0           +7.5      0          0          28,655
+release-1.2s  strip     released   +20.7      0           +8.5      0          0          28,800
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -100,6 +102,8 @@ Records
 - ``eco-02-metal-only.rst``: release 1.2 as a metal-only ECO on the spare cells of 1.1: the bench
   case, the patch points, the spares used, the nets routed again and the layers changed.
 - ``signoff-05-whole.rst``: the whole sign-off of release 1.2 in both outlines against 1.1.
+- ``release-1.2.rst``: the release runs of 1.2, ``release-1.2r`` (base) and ``release-1.2s`` (second
+  revision): SIGNOFF PASS for both, with the lock and record checks.
 - ``signoff-04-whole.rst``: the whole sign-off of release 1.1 in both outlines against 1.0.
 - ``release-1.1.rst``: the release runs of 1.1, ``release-1.1`` and ``release-1.1r`` (base) and
   ``release-1.1s`` (second revision): SIGNOFF PASS for both outlines.

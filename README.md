@@ -17,10 +17,10 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 |---|---|---|---|---|
 | 1.0 | 2b247f45b0e0a94cb8b33381e930d44216458761 | `v1.0` | the frozen RTL of commit b74456c in both outlines | `signoff/dddc_1.0.toml`, `signoff/dddc_strip_1.0.toml` (as `dddc.toml` and `dddc_strip.toml` then): SIGNOFF PASS in `release-1.0` and `release-1.0s` |
 | 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (release runs at e3d517aaa14bad5387dd21e4d29b309b9a77cc53, with records only added) | `v1.1` | `LOG_THRESHOLD` and `IRQ_STATUS` bit 3, a functional ECO on the 1.0 layouts, with spare cells | `signoff/dddc_1.1.toml`, `signoff/dddc_strip_1.1.toml` (as `dddc.toml` and `dddc_strip.toml` then): SIGNOFF PASS in `release-1.1r` and `release-1.1s` |
-| 1.2 | 59eae3d1705b30befdcada65de6e684e22feecc1 (built and signed off; release runs open) | `v1.2` | `IRQ_STATUS` bit 4 on each entry that the full error log refuses, a metal-only ECO on the spares of 1.1 | `signoff/dddc_1.2.toml`, `signoff/dddc_strip_1.2.toml`: SIGNOFF PASS in `signoff-05` and `signoff-05s`; release runs open |
+| 1.2 | 59eae3d1705b30befdcada65de6e684e22feecc1 (built and signed off; release runs at a5a6aea74d346c173413f355292d053daafe2c80, with records only added) | `v1.2` | `IRQ_STATUS` bit 4 on each entry that the full error log refuses, a metal-only ECO on the spares of 1.1 | `signoff/dddc_1.2.toml`, `signoff/dddc_strip_1.2.toml`: SIGNOFF PASS in `release-1.2r` and `release-1.2s` |
 
-Each release's record is in `runs/`: `release-1.0.rst`, `release-1.1.rst` and, for 1.2 until its
-release runs, `signoff-05-whole.rst`, with the ECO records `eco-01-log-threshold.rst` and `eco-02-metal-only.rst`. The commits are given in full
+Each release's record is in `runs/`: `release-1.0.rst`, `release-1.1.rst` and `release-1.2.rst`, with
+the whole sign-off records and the ECO records `eco-01-log-threshold.rst` and `eco-02-metal-only.rst`. The commits are given in full
 because a tag may not travel with a copy of the repository.
 
 ## Status
@@ -32,11 +32,17 @@ of 1.1 (a scan flop, a buffer and ten gates from the three nearest clusters): ev
 tie cell of 1.1 stays where it is, and M7 to M9 do not change. The base's patch changes M1 to M4 and
 V1 to V3, the second revision's M1 to M6 and V1 to V5 (`runs/eco-02-metal-only.rst`).
 
-- Closed: releases 1.0 and 1.1; release 1.2 in both outlines: the specification, the bench case
+- Closed: releases 1.0, 1.1 and 1.2. For 1.2 in both outlines: the specification, the bench case
   (which fails on the RTL of 1.1, `make eco12-bench-bad`), the spare patch and its proofs, the whole
-  sign-off of both outlines from a clean clone (`signoff-05`, `signoff-05s`: SIGNOFF PASS with the
-  `[frozen]` check holding 1.1's cells, fillers, clock tree and untouched layers), and the project's checks on both (proofs, scan shift through all 32 chains, pin comparison, chain order, views, top-level reading).
-- Open: the release runs (`signoff run --release`) of both 1.2 configurations and the tag `v1.2`; they follow on the commit that adds these records. `make signoff SIGNOFF_RELEASE=1.0` and `1.1` select the earlier configurations (the commands were printed by `make -n`) but were not run whole since the configurations were split; the 1.0 and 1.1 layouts rebuild with the sha256 of their records (`runs/signoff-05-whole.rst`).
+  sign-off from a clean clone (`signoff-05`, `signoff-05s`: SIGNOFF PASS, with the `[frozen]` check
+  holding 1.1's cells, fillers, clock tree and untouched layers), the project's checks (proofs, scan
+  shift through all 32 chains, pin comparison, chain order, views, top-level reading), and the
+  release runs with the lock and record checks (`release-1.2r`, `release-1.2s`: SIGNOFF PASS, 31
+  passed each). Tag `v1.2` is on the commit that adds the release record.
+- Open: `make signoff SIGNOFF_RELEASE=1.0` and `1.1` were not run whole since the configurations
+  were split; partial runs of those configurations on the rebuilt layouts passed (`so-check-10`,
+  `so-check-11`), and the 1.0 and 1.1 base layouts rebuild with the sha256 of their records
+  (`runs/release-1.2.rst`, `runs/signoff-05-whole.rst`). The weaknesses below stay open.
 
 Known weaknesses:
 
@@ -83,7 +89,8 @@ Known weaknesses:
 | DRC, LVS, routing | no class beyond a stock block's | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers | the same | the same |
 
 Figures of 1.2 come from `signoff-05` and `signoff-05s` (`make signoff` on a clean clone of commit
-59eae3d), those of 1.1 from `signoff-04` and `signoff-04s`; figures of 1.0 are in
+59eae3d; the release runs `release-1.2r` and `release-1.2s` at a5a6aea gave the same figures), those
+of 1.1 from `signoff-04` and `signoff-04s`; figures of 1.0 are in
 `runs/release-1.0.rst`. Utilization and SLVT share are the project's floorplan check, over the core
 less the keep-out. SRAM power adds the specification's `power.macro_mw` to the macros' own Liberty
 power. The table of runs is `runs/README.rst`.

@@ -24,3 +24,9 @@ run_netlist_equivalence = tools/netlist_equivalence.sh $(1) $(2) $(3)
 # the mapper of the spare patch of release 1.2: a function onto the spare cells' Liberty
 SPARE_MAPPER = tools/map_spares.sh
 export SPARE_MAPPER
+
+# release 2.0: the same synthesis with clock gates on the enables of register banks
+SYNTH_GATED_SCRIPT = tools/synth_gated.tcl
+run_gated_synthesis = $(SYNTHESIS) --run-record $(1)/run.json $(SYNTH_GATED_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1
+CLOCK_TREE_HOOK = tools/clock_tree.tcl
+V2_ROUTE_REPAIR_HOOK = tools/route_repair_2.0.tcl

@@ -1,5 +1,6 @@
 include flow/config.mk
 include tools/tools.mk
+include flow/2.0/flow.mk
 include eco/eco.mk
 include eco/1.2/eco.mk
 include eco/1.2/bench.mk
@@ -22,7 +23,11 @@ ECO = $(RUN)/5_3_eco
 FINAL = $(RUN)/6_final
 PICTURE = doc/images/$(DESIGN)_$(VARIANT).png
 CONGESTION_PICTURE = runs/images/$(DESIGN)_$(VARIANT)_congestion.png
-VIEWS = $(RUN)/views/$(DESIGN)
+CONGESTION_ROUTE = $(or $(CONGESTION_ROUTE_$(SIGNOFF_RELEASE)),$(GLOBAL_ROUTE))
+# the folder of the signed-off layout of this release and outline, and of the base's
+SHIPPED_RUN = $(patsubst %/,%,$(dir $(SHIPPED)))
+SHIPPED_BASE = $(subst /$(VARIANT)/,/base/,$(SHIPPED))
+VIEWS = $(SHIPPED_RUN)/views/$(DESIGN)
 VIEW_CORNERS = SS TT FF
 OUTLINES = base strip
 SIGNOFF_CONFIG_base = signoff/dddc_$(SIGNOFF_RELEASE).toml
@@ -88,10 +93,12 @@ views_files = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 views_settings = $(layout_settings) VIEW_CORNERS corner_libs MACRO_LIBS
 
 # stamps, rewritten by scripts/stamp.py only when a stage's inputs change
-STAGES = synth floorplan place cts scan_hold global_route route eco final gds picture congestion views $(ECO_STAGES)
+STAGES = synth floorplan place cts scan_hold global_route route eco final gds picture congestion views $(ECO_STAGES) \
+  $(V2_STAGES)
 STAMP_MANIFEST = $(RUN)/stamps.manifest
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
-stamp_folder = $(if $(filter synth,$(1)),$(SYNTH_DIR),$(if $(filter eco_synth eco_netlist,$(1)),$(ECO_SYNTH_DIR),$(if $(filter eco12_synth eco12_netlist,$(1)),$(ECO12_SYNTH_DIR),$(RUN))))
+stamp_folder = $(if $(filter v2_synth,$(1)),$(V2_SYNTH_DIR),$(if $(filter v2_%,$(1)),$(V2_RUN),$(if $(filter synth,$(1)),$(SYNTH_DIR),$(if \
+  $(filter eco_synth eco_netlist,$(1)),$(ECO_SYNTH_DIR),$(if $(filter eco12_synth eco12_netlist,$(1)),$(ECO12_SYNTH_DIR),$(RUN))))))
 real_stamp = $(call stamp_folder,$(1))/$(1).stamp
 stamp = $(call stamp_folder,$(1))/$(if $(DRY_RUN),dry_run/)$(1).stamp
 
@@ -102,7 +109,7 @@ endef
 stage_record = stamp $(call real_stamp,$(stage))$(newline)$(foreach path,$($(stage)_files),file $(path)$(newline))$(foreach \
   name,$($(stage)_settings),setting $(name) = $(subst $(newline), ,$($(name)))$(newline))
 
-$(shell mkdir -p $(RUN) $(SYNTH_DIR) $(ECO_SYNTH_DIR) $(ECO12_SYNTH_DIR))
+$(shell mkdir -p $(RUN) $(SYNTH_DIR) $(ECO_SYNTH_DIR) $(ECO12_SYNTH_DIR) $(V2_RUN) $(V2_SYNTH_DIR))
 $(file >$(STAMP_MANIFEST),$(foreach stage,$(STAGES),$(stage_record)))
 stamp_output := $(shell python3 scripts/stamp.py $(if $(DRY_RUN),--dry-run) $(STAMP_MANIFEST))
 ifneq ($(.SHELLSTATUS),0)
@@ -114,7 +121,7 @@ $(foreach stage,$(STAGES),$(call stamp,$(stage))): ;
 
 .PHONY: synth floorplan place cts grt route eco final picture congestion-picture views views-commit pin-compare pin-compare-bad pin-tables \
   chain-order netlist-equivalence netlist-equivalence-bad bench equivalence equivalence-bad equivalence-synthesis early check check-bad-case ci ci-flow \
-  check-views check-views-bad top-read top-read-bad hold-buffers signoff signoff-outline signoff-run check-final clean
+  check-views check-views-bad top-read top-read-bad hold-buffers power-split power-split-bad clock-report signoff signoff-outline signoff-run check-final clean
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN).odb
@@ -175,12 +182,12 @@ $(PICTURE): $(SHIPPED).def $(call stamp,picture) | $(picture_files)
 	magick $(RUN)/picture.png -dither None -colors 24 -strip PNG8:$@
 
 # the viewer can't read the router's database, so the router hands over a DEF and the gcell usage
-$(GLOBAL_ROUTE).gcells.tsv: $(GLOBAL_ROUTE).odb $(call stamp,congestion) | $(congestion_files)
-	IN=$(GLOBAL_ROUTE) OUT=$(GLOBAL_ROUTE) $(call run_layout,scripts/congestion_data.tcl,$(GLOBAL_ROUTE).gcells)
+$(CONGESTION_ROUTE).gcells.tsv: $(CONGESTION_ROUTE).odb $(call stamp,congestion) | $(congestion_files)
+	IN=$(CONGESTION_ROUTE) OUT=$(CONGESTION_ROUTE) $(call run_layout,scripts/congestion_data.tcl,$(CONGESTION_ROUTE).gcells)
 
-$(CONGESTION_PICTURE): $(GLOBAL_ROUTE).gcells.tsv
+$(CONGESTION_PICTURE): $(CONGESTION_ROUTE).gcells.tsv
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen DEF=$(GLOBAL_ROUTE).def GCELLS=$(GLOBAL_ROUTE).gcells.tsv IMAGE=$(RUN)/congestion.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(CONGESTION_ROUTE).def GCELLS=$(CONGESTION_ROUTE).gcells.tsv IMAGE=$(RUN)/congestion.png \
 	  openroad -gui -no_init -no_splash -exit scripts/congestion_image.tcl > $(RUN)/congestion.log 2>&1
 	magick $(RUN)/congestion.png -dither None -colors 32 -strip PNG8:$@
 
@@ -224,7 +231,7 @@ check-views-bad:
 
 # a top level that places the block from its abstract and times flops of its own against the block's
 # timing views, and again against the block's routed netlist and parasitics
-TOP = $(RUN)/top
+TOP = $(SHIPPED_RUN)/top
 TOP_INPUTS = BLOCK=$(VIEWS) LAYOUT=$(TOP)/layout TOP_NETLIST=tests/cases/dddc_top.v TOP_SDC=tests/cases/dddc_top.sdc
 BOUNDARY_TOLERANCE = 10
 
@@ -253,8 +260,36 @@ top-read-bad:
 	grep -q "^FAIL  setup: ports differ" $(BUILD)/top_read_bad.txt
 
 # hold buffers by the stage that inserted them and by the endpoints that they pad
-hold-buffers: $(FINAL).def scripts/hold_buffers.tcl
-	RUN=$(RUN) OUT=$(RUN)/hold_buffers.tsv $(call run_layout,scripts/hold_buffers.tcl,$(RUN)/hold_buffers)
+hold-buffers: $(SHIPPED).def scripts/hold_buffers.tcl
+	RUN=$(SHIPPED_RUN) IN=$(SHIPPED) OUT=$(SHIPPED_RUN)/hold_buffers.tsv $(call run_layout,scripts/hold_buffers.tcl,$(RUN)/hold_buffers)
+
+# the sign-off's power of a layout by class, and its clock tree at the slow and the fast corner, from the
+# output folder of a sign-off run of the power group (SIGNOFF_OUT)
+POWER_SPLIT = $(or $(OUT),$(RUN)/power_split.tsv)
+CLOCK_REPORT = $(or $(OUT),$(RUN)/clock_tree.txt)
+
+power-split: scripts/power_split.tcl
+	test -d "$(SIGNOFF_OUT)"
+	mkdir -p $(dir $(POWER_SPLIT))
+	SIGNOFF_OUT=$(SIGNOFF_OUT) OUT=$(POWER_SPLIT) openroad -no_init -no_splash -threads 1 -exit scripts/power_split.tcl
+
+clock-report: scripts/clock_tree.tcl
+	test -d "$(SIGNOFF_OUT)"
+	mkdir -p $(dir $(CLOCK_REPORT))
+	for corner in SS FF; do \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_CORNER=$$corner SIGNOFF_MODE=func OUT=$(basename $(CLOCK_REPORT))_$$corner.txt \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl || exit 1; \
+	done
+	cat $(basename $(CLOCK_REPORT))_SS.txt $(basename $(CLOCK_REPORT))_FF.txt > $(CLOCK_REPORT)
+
+# the split must refuse a folder without the workload's activity
+power-split-bad: scripts/power_split.tcl
+	rm -rf $(BUILD)/power_split_bad
+	mkdir -p $(addprefix $(BUILD)/power_split_bad/,power parasitics layout)
+	touch $(addprefix $(BUILD)/power_split_bad/,power/power.tcl power/ports.sdc parasitics/TT.spef layout/final.odb report.json)
+	! SIGNOFF_OUT=$(BUILD)/power_split_bad OUT=$(BUILD)/power_split_bad/power_split.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_split.tcl > $(BUILD)/power_split_bad/power_split.log 2>&1
+	grep -q "power_split: missing .*/activity/activity.tcl" $(BUILD)/power_split_bad/power_split.log
 
 # the placed netlist against the synthesized one, register by register with scan_en low and the scan
 # outputs taken off both, which the chains change
@@ -299,7 +334,7 @@ check-bad-case:
 
 # the sources' checks of the newest release: the bench on the RTL, its mutants and its coverage
 bench: $(ECO12_DESIGN)
-	signoff run signoff/dddc_1.2.toml -j 6 --out $(BUILD)/signoff/sources --only lock,design,bench,mutants,coverage
+	signoff run signoff/dddc_2.0.toml -j 6 --out $(BUILD)/signoff/sources --only lock,design,bench,mutants,coverage
 
 # every step runs, so that one landing shows all that fails; the sources' checks go beside the flow
 ci:
@@ -314,6 +349,10 @@ ci-flow:
 	$(MAKE) -k fourstate fourstate-bad $(RELEASE_SOURCES_1.2) CHECKS=$(BUILD)/checks/release_1.2 || status=1; \
 	$(MAKE) floorplan VARIANT=strip || status=1; \
 	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def || status=1; \
+	$(MAKE) v2-place || status=1; \
+	$(MAKE) -k -j 2 v2-equivalence-synthesis v2-early v2-check v2-equivalence v2-equivalence-bad || status=1; \
+	$(MAKE) v2-floorplan VARIANT=strip || status=1; \
+	$(MAKE) pin-compare PIN_BASE=$(BUILD)/2.0/base/2_floorplan.def PIN_STRIP=$(BUILD)/2.0/strip/2_floorplan.def || status=1; \
 	exit $$status
 
 # Both outlines are laid out from the one netlist and signed off one after the other, because a whole
@@ -323,6 +362,7 @@ ci-flow:
 SIGNOFF_INPUTS_1.0 = $(NETLIST)
 SIGNOFF_INPUTS_1.1 = $(NETLIST) $(ECO_NETLIST) $(ECO_PATCHED_NETLIST) $(ECO_DESIGN)
 SIGNOFF_INPUTS_1.2 = $(SIGNOFF_INPUTS_1.1) $(ECO12_NETLIST) $(ECO12_PATCHED_NETLIST) $(ECO12_DESIGN)
+SIGNOFF_INPUTS_2.0 = $(SIGNOFF_INPUTS_1.2) $(V2_NETLIST)
 signoff: $(SIGNOFF_INPUTS_$(SIGNOFF_RELEASE))
 	status=0; \
 	for outline in $(OUTLINES); do \
@@ -336,22 +376,30 @@ RELEASE_CHECKS_1.1 = eco-proof eco-proof-bad $(if $(second_outline),pin-compare 
   netlist-equivalence-bad)
 RELEASE_CHECKS_1.2 = eco12-proof eco12-proof-bad $(if $(second_outline),pin-compare eco12-chain-order \
   eco12-netlist-equivalence eco12-netlist-equivalence-bad)
+# the RTL proof of the synthesized netlist, which both outlines share, runs with the base
+RELEASE_CHECKS_2.0 = $(if $(second_outline),pin-compare v2-chain-order netlist-equivalence netlist-equivalence-bad, \
+  v2-equivalence v2-equivalence-bad)
 RELEASE_SOURCES_1.0 = ECO_SOURCES=. ECO_DESIGN=design.json
 RELEASE_SOURCES_1.1 =
 RELEASE_SOURCES_1.2 = ECO_SOURCES=$(ECO12_SOURCES) ECO_DESIGN=$(ECO12_DESIGN)
+RELEASE_SOURCES_2.0 = $(RELEASE_SOURCES_1.2) CHECKS=$(V2_RUN)/checks
 RELEASE_CHAINS_1.0 = $(CTS).log
 RELEASE_CHAINS_1.1 = $(ECO_LAYOUT).log
 RELEASE_CHAINS_1.2 = $(METAL_EDIT).log
+RELEASE_CHAINS_2.0 = $(V2_CTS).log
 
 # the whole sign-off of one outline, then the project's own checks on its final layout and netlist; the
 # second outline is also held to the base's pins and chains
-signoff-outline: $(SHIPPED).gds $(PICTURE) $(CONGESTION_PICTURE) views
+# release 2.0 holds its pins to this outline's layout of 1.2
+RELEASE_LAYOUTS_2.0 = $(METAL_FINAL).def
+
+signoff-outline: $(SHIPPED).gds $(PICTURE) $(CONGESTION_PICTURE) views $(RELEASE_LAYOUTS_$(SIGNOFF_RELEASE))
 	$(MAKE) -k signoff-run check-final fourstate scan-shift check-views top-read $(RELEASE_CHECKS_$(SIGNOFF_RELEASE)) \
 	  SCAN_NETLIST=$(SHIPPED).v SCAN_CHAINS=$(RELEASE_CHAINS_$(SIGNOFF_RELEASE)) $(RELEASE_SOURCES_$(SIGNOFF_RELEASE))
 
 # pins of the two outlines' final layouts, by edge
-PIN_BASE ?= $(BUILD)/base/$(notdir $(SHIPPED)).def
-PIN_STRIP ?= $(BUILD)/strip/$(notdir $(SHIPPED)).def
+PIN_BASE ?= $(SHIPPED_BASE).def
+PIN_STRIP ?= $(subst /$(VARIANT)/,/strip/,$(SHIPPED)).def
 
 pin-compare:
 	mkdir -p $(BUILD)
@@ -372,14 +420,14 @@ pin-tables:
 
 # the second outline's routed netlist against the base's, register by register with scan_en low
 netlist-equivalence:
-	$(call run_netlist_equivalence,$(BUILD)/base/$(notdir $(SHIPPED)).v,$(SHIPPED).v,$(RUN)/netlist_equivalence)
+	$(call run_netlist_equivalence,$(SHIPPED_BASE).v,$(SHIPPED).v,$(RUN)/netlist_equivalence)
 
 # the proof must refuse the second outline's netlist with its first AND2x2 turned into an OR2x2
 netlist-equivalence-bad:
 	mkdir -p $(RUN)/netlist_equivalence_bad
 	awk '!done && /AND2x2_ASAP7_75t_L / { sub("AND2x2_ASAP7_75t_L", "OR2x2_ASAP7_75t_L"); done = 1 } { print }' \
 	  $(SHIPPED).v > $(RUN)/netlist_equivalence_bad/candidate.v
-	! $(call run_netlist_equivalence,$(BUILD)/base/$(notdir $(SHIPPED)).v,$(RUN)/netlist_equivalence_bad/candidate.v,$(RUN)/netlist_equivalence_bad) \
+	! $(call run_netlist_equivalence,$(SHIPPED_BASE).v,$(RUN)/netlist_equivalence_bad/candidate.v,$(RUN)/netlist_equivalence_bad) \
 	  > $(RUN)/netlist_equivalence_bad.txt
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(RUN)/netlist_equivalence_bad.txt
 
@@ -402,3 +450,4 @@ clean:
 include tests/checks.mk
 include eco/rules.mk
 include eco/1.2/rules.mk
+include flow/2.0/rules.mk

@@ -2,6 +2,9 @@
 .PHONY: eco-sources
 eco-sources: $(ECO_DESIGN)
 
+# Release 1.0 signs off with the frozen sources in place (ECO_SOURCES=.), which no rule may rebuild: the
+# copy below would start by removing the checkout.
+ifneq ($(ECO_SOURCES),.)
 $(ECO_DESIGN): design.json eco/design_json.py $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) \
   tests/fourstate/dddc_fourstate_tb.sv
 	rm -rf $(ECO_SOURCES)
@@ -12,6 +15,7 @@ $(ECO_DESIGN): design.json eco/design_json.py $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH
 	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
 	python3 eco/design_json.py design.json $(ECO_SOURCES) > $@
+endif
 
 # the new RTL synthesized as the frozen one was; the ECO copies cones of this netlist into the 1.0 layouts
 .PHONY: eco-synth

@@ -1,7 +1,8 @@
 # RUN names the stage folder, IN the database judged (RUN/6_final unless given), OUT the listing written
 set run $::env(RUN)
 set final [expr {[info exists ::env(IN)] ? $::env(IN) : "$run/6_final"}]
-set stages {4_cts cts 4_2_scan_hold scan_hold 5_1_grt global_route 5_2_route detail_route}
+set stages {4_cts cts 4_2_scan_hold scan_hold 5_1_grt global_route 5_2_route detail_route 5_3_eco eco 6_final final
+  7_1_eco eco_1.1 7_final final_1.1 8_1_edit metal_1.2}
 set classes {sram scan port data other}
 
 # the repair names every hold buffer hold<number>

@@ -24,11 +24,11 @@ synth = "$build/eco12_synth/dddc_patched.v"
 def = "$build/$variant/8_final.def"
 gds = "$build/$variant/8_final.gds"
 
-# hand-off views of the newest release, committed by make views-commit
+# hand-off views of release 1.2, committed by make views-commit at that release and kept under views/1.2
 [[rebuilt]]
-committed = "views/$variant/dddc.lef"
+committed = "views/1.2/$variant/dddc.lef"
 built = "$build/$variant/views/dddc.lef"
 
 [[rebuilt]]
-committed = "views/$variant/dddc_*.lib"
+committed = "views/1.2/$variant/dddc_*.lib"
 built = "$build/$variant/views/dddc_*.lib"

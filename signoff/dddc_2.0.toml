@@ -1,0 +1,25 @@
+include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml", "signoff/outline_base_2.0.toml"]
+name = "dddc-2.0-$variant"
+# release 2.0: the RTL of release 1.2, synthesized and laid out anew
+design = "build/eco12/design.json"
+
+# A new layout of the same function: the pins, their order, the outline and the ports of this
+# outline's release 1.2 stay as the integration has them.
+[frozen]
+start = "$build/base/8_final.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "release 2.0 keeps the pins, pin order, outline and ports of release 1.2 in this outline"
+
+[files]
+synth = "$build/2.0/synth/dddc.v"
+def = "$build/2.0/$variant/6_final.def"
+gds = "$build/2.0/$variant/6_final.gds"
+
+# hand-off views of the newest release, committed by make views-commit
+[[rebuilt]]
+committed = "views/$variant/dddc.lef"
+built = "$build/2.0/$variant/views/dddc.lef"
+
+[[rebuilt]]
+committed = "views/$variant/dddc_*.lib"
+built = "$build/2.0/$variant/views/dddc_*.lib"

@@ -118,13 +118,15 @@ revision, and CI runs it on the floorplans of both outlines.
 Supply and bumps
 ================
 
-The block has one supply, ``VDD`` and ``VSS``. M8 and M9 carry supply only. The grid has
-followpin rails on M1 and M2, straps on M5 and M6 and a mesh on M7, M8 and M9, with extra M8
-and M9 straps over the SRAM clusters. The M9 straps run the full height of the die and are the
-supply pins, at the north and south edges and along their length. The M8 straps stop at the
-core boundary, so no supply shape lies on the west or east edge. The abstract has its supply
-pins over the whole of every M8 and M9 strap, so the top can join the block anywhere along
-them.
+The block has one supply, ``VDD`` and ``VSS``. M8 and M9 carry supply only. The grid of release
+2.0 has followpin rails on M1 and M2, straps on M5 and M6 and a mesh on M7, M8 and M9. The M9 straps
+are 2 um wide, one of each rail every 10 um, placed under the bump columns so that every bump pad
+covers two straps of its rail; the M8 straps are 2 um wide, one of each rail every 10.8 um. The M9
+straps run the full height of the die and are the supply pins, at the north and south edges and along
+their length. The M8 straps stop at the core boundary, so no supply shape lies on the west or east
+edge. The abstract has its supply pins over the whole of every M8 and M9 strap, so the top can join
+the block anywhere along them. Releases 1.0 to 1.2 had 1.6 um M8 and M9 straps every 21.6 um with
+extra straps over the SRAM clusters; their abstracts stay under ``views/1.2/``.
 
 The IR analysis assumes flip-chip bumps over the block.
 
@@ -187,30 +189,29 @@ block's insertion delay below, which the clock tree of each outline sets.
      - Second revision
      - Run
    * - ``clk`` insertion delay at SS, mean over the registers (ps)
-     - 292
-     - 323
-     - signoff-03, signoff-03s
+     - 250
+     - 241
+     - signoff-06, signoff-06s
    * - ``clk`` insertion delay at FF, mean over the registers (ps)
-     - 179
-     - not recorded
-     - signoff-02
+     - 164
+     - 161
+     - signoff-06, signoff-06s
    * - ``clk`` skew over the registers at SS (ps)
-     - 23
-     - 17
-     - signoff-03, signoff-03s
+     - 21
+     - 27
+     - signoff-06, signoff-06s
    * - ``clk`` skew at the port registers at SS (ps)
-     - 14
-     - 8
-     - signoff-03, signoff-03s
+     - 12
+     - 15
+     - signoff-06, signoff-06s
    * - ``pclk`` insertion delay at SS, mean over the registers (ps)
-     - 158
-     - not recorded
-     - signoff-02
+     - 164
+     - 131
+     - signoff-06, signoff-06s
 
-The base's released layout, ``route-07``, is the layout of ``route-06`` that ``signoff-02``
-judged, with three hold buffers added by the ECO stage, and its clock figures at SS are the same
-in both runs. The second revision was placed and its tree built again for ``route-07s``, and its
-insertion delays at FF and of ``pclk`` were not recorded for that layout.
+These are the figures of release 2.0, whose tree is built from SLVT buffers. Those of releases 1.0 to
+1.2 were 292 and 323 ps at SS and 179 and 197 ps at FF (``power-01``, ``power-01s``), so a top that was
+balanced to 1.2 must be balanced again.
 
 
 Resets
@@ -385,16 +386,31 @@ and M1 to M6 and V1 to V5 in the second revision; M7 to M9 and the power grid ar
 The used spares are marked in the generated document dddc spare cells. The run record ``eco-02``
 gives the method and figures.
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the RTL of release 1.2 in both outlines. The function, the ports, the
+pins and their order, the outline and the bump rule are those of 1.2 in each outline. Synthesis puts
+clock gates on the enables of register banks of four bits or more (509 gates on 5,210 register bits,
+beside the design's own 245 gates), except the input registers, whose enable multiplexer holds their
+data for hold. The gates open during scan shift as the design's own do. The clock tree is built from
+SLVT buffers, which shortens the insertion delay (section Clocks), and the grid changed as described in
+section Supply and bumps. Spare cell clusters of the mix of release 1.1 are placed with the logic: 102 in
+the base and 104 in the second revision, every cell of the placement stage within 19.3 um and 18.7 um
+of one. The cells that the tree and the later repairs add were not measured against them. The dddc spare cells document lists the clusters of release 1.1 and 1.2,
+not those of 2.0. The scan chains are stitched anew, and the second revision keeps the base's order of
+this release. The run record ``v2-01`` gives the method and the runs.
+
 Views
 =====
 
 ``make views VARIANT=base`` and ``make views VARIANT=strip`` write the views of one outline from
-its routed layout of release 1.2 into ``build/flow/base/views/`` and ``build/flow/strip/views/``.
+its routed layout of release 2.0 into ``build/flow/2.0/base/views/`` and ``build/flow/2.0/strip/views/``.
 The Liberty and SPEF views are written one corner to a session, so that no view carries another
 corner's delays, and the corner-free views come from the SS session. The abstract LEF and the three
 Liberty views of each outline are also committed under ``views/base/`` and ``views/strip/``, written
 by ``make views-commit``, and the sign-off's ``rebuilt`` check holds them equal to the views that
-each run builds.
+each run builds. Those of release 1.2 stay under ``views/1.2/`` (``make views SIGNOFF_RELEASE=1.2``).
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +447,8 @@ bumps, and the pin comparison between the outlines.
 Results
 =======
 
-Each figure comes from the run named in its row. The figures are those of release 1.2, from
-``signoff-05`` and ``signoff-05s``; those of releases 1.0 and 1.1 are in their run records and the
+Each figure comes from the run named in its row. The figures are those of release 2.0, from
+``signoff-06`` and ``signoff-06s``; those of releases 1.0 to 1.2 are in their run records and the
 README. Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted parasitics,
 propagated clocks and 5% OCV. Power and IR drop are at TT on the activity of the sustained workload.
 
@@ -447,53 +463,54 @@ propagated clocks and 5% OCV. Power and IR drop are at TT on the activity of the
    * - sign-off verdict
      - SIGNOFF PASS (30 passed)
      - SIGNOFF PASS (30 passed)
-     - signoff-05, signoff-05s
+     - signoff-06, signoff-06s
    * - worst setup slack, functional mode at SS (ps)
-     - +25.1
-     - +20.7
-     - signoff-05, signoff-05s
+     - +41.7
+     - +36.5
+     - signoff-06, signoff-06s
    * - worst hold slack at FF, both modes (ps)
-     - +7.5
-     - +8.5
-     - signoff-05, signoff-05s
+     - +5.1
+     - +9.3
+     - signoff-06, signoff-06s
    * - static IR drop on ``VDD`` and ``VSS``, at most 3% each (%)
-     - 2.08 and 2.55
-     - 2.85 and 2.85
-     - signoff-05, signoff-05s
+     - 1.00 and 1.49
+     - 1.49 and 1.05
+     - signoff-06, signoff-06s
    * - power, of it in the SRAM macros (mW, estimate)
-     - 113.0 and 64.9
-     - 113.6 and 64.9
-     - signoff-05, signoff-05s
+     - 105.9 and 64.9
+     - 106.3 and 64.9
+     - signoff-06, signoff-06s
    * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
        most 56% second revision, spares counted (%)
-     - 49.3
-     - 52.2
-     - floorplan check in the make signoff of signoff-05
+     - 48.1
+     - 50.8
+     - floorplan check in the make signoff of signoff-06
    * - placed cells, with the tree, repair buffers and spares (at most 100,000 at synthesis)
-     - 103,985
-     - 105,912
-     - signoff-05, signoff-05s
-   * - equivalence of the routed netlist with the new RTL and its synthesis
-     - sign-off rtl and equiv checks passed; proved equal to the new synthesis
-     - sign-off rtl and equiv checks passed; proved equal to the new synthesis
-     - signoff-05, signoff-05s
+     - 94,608
+     - 96,027
+     - signoff-06, signoff-06s
+   * - equivalence of the routed netlist with the RTL of 1.2 and with its synthesis
+     - sign-off rtl and equiv checks passed; the synthesized netlist proved equal to the RTL
+     - sign-off rtl and equiv checks passed
+     - signoff-06, signoff-06s
    * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
      - reference
      - equal
-     - make signoff of signoff-05
+     - make signoff of signoff-06s
    * - scan chains the same as the base's
      - reference
-     - the base's, flop for flop (make eco12-chain-order)
-     - make signoff of signoff-05
-   * - pin comparison with the base
-     - reference
-     - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower
-     - make signoff of signoff-05
+     - the base's, flop for flop (make v2-chain-order)
+     - make signoff of signoff-06s
+   * - pin comparison with the base, and with 1.2 in the same outline
+     - reference; 1.2's pins, order, outline and ports unchanged
+     - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower; 1.2's
+       unchanged
+     - make signoff and the frozen check of signoff-06, signoff-06s
    * - boundary slack from the Liberty views against flat timing of a small top level,
-       largest difference, tolerance 10 ps (ps)
-     - setup 2.1, hold 1.4
-     - setup 3.4, hold 2.6
-     - make top-read in the make signoff of signoff-05
+       tolerance 10 ps
+     - passes
+     - passes
+     - make top-read in the make signoff of signoff-06, signoff-06s
 
 
 Known limits

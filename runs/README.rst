@@ -47,6 +47,17 @@ signoff-05    base      signed     +25.1      0           +7.5      0          0
 signoff-05s   strip     signed     +20.7      0           +8.5      0          0          28,800
 release-1.2r  base      released   +25.1      0           +7.5      0          0          28,655
 release-1.2s  strip     released   +20.7      0           +8.5      0          0          28,800
+power-01      base      power      --         --          --        --         --         28,655
+power-01s     strip     power      --         --          --        --         --         28,800
+v2-a1         base      routed     +18.5      0           +7.7      0          0          not read
+v2-a3         base      routed     +25.2      0           +8.4      0          0          not read
+v2-a4         base      routed     +19.6      0           +6.0      0          0          not read
+v2-a7         base      routed     +34.7      0           +7.1      0          0          not read
+v2-a8         base      routed     +5.7       0           +7.7      0          0          not read
+whole-1.0     base      signed     +23.9      0           +6.8      0          0          28,509
+whole-1.0s    strip     signed     +19.9      0           +8.5      0          0          28,619
+signoff-06    base      signed     +41.7      0           +5.1      0          0          27,757
+signoff-06s   strip     signed     +36.5      0           +9.3      0          0          27,794
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -66,6 +77,12 @@ layouts, for the comparison with 1.1 in ``signoff-04-whole.rst``, with ``clock-r
 adds no cell, so area is that of 1.1; ``clock-ref-02`` and ``clock-ref-02s`` measure the reference
 register on the sign-off outputs of ``signoff-05`` and ``signoff-05s`` (``signoff-05-whole.rst``). ``eco-02`` and ``eco-02s`` were working
 runs of the 1.2 patch, not signed off (``eco-02-metal-only.rst``).
+``power-01`` and ``power-01s`` are the sign-off's power group alone on the 1.2 layouts, the baseline of
+release 2.0 (``power-01.rst``). The ``v2-`` rows are working builds of the 2.0 flow in the base outline,
+with the router's extraction figures of their final stage (``v2-01-implementation.rst``); their area was
+not read. ``signoff-06`` and ``signoff-06s`` are the whole sign-off of release 2.0, and ``whole-1.0`` and
+``whole-1.0s`` that of release 1.0 run again from ``make signoff SIGNOFF_RELEASE=1.0``
+(``signoff-06-whole.rst``). The area of a signed row is the sign-off's cell area plus the macros'.
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
 that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
@@ -101,6 +118,11 @@ Records
   and the spare cells.
 - ``eco-02-metal-only.rst``: release 1.2 as a metal-only ECO on the spare cells of 1.1: the bench
   case, the patch points, the spares used, the nets routed again and the layers changed.
+- ``power-01.rst``: the power, clock tree and hold buffers of release 1.2, the baseline of 2.0.
+- ``v2-01-implementation.rst``: the runs that chose the flow of release 2.0: clock gating in synthesis,
+  the clock tree, the hold margins, the grid.
+- ``signoff-06-whole.rst``: the whole sign-off of release 2.0 in both outlines against 1.2, and of
+  release 1.0 run whole again.
 - ``signoff-05-whole.rst``: the whole sign-off of release 1.2 in both outlines against 1.1.
 - ``release-1.2.rst``: the release runs of 1.2, ``release-1.2r`` (base) and ``release-1.2s`` (second
   revision): SIGNOFF PASS for both, with the lock and record checks.

@@ -5,8 +5,9 @@ Release 2.0 lays out the RTL of release 1.2 anew in both outlines (``flow/2.0/``
 power, clock insertion delay, hold buffers and IR-drop margin that ``power-01`` measured on 1.2. Every
 run below is the base outline built by ``make v2-final`` in the working checkout, judged with
 ``make hold-buffers`` and, where named, the sign-off's power group (``--only power``, runs ``v2try1``,
-``v2a4``, ``v2a7``). The tree figures are the tree builder's own estimates at the slow corner, which
-read about 15 ps above the sign-off's mean insertion delay on the 1.2 layouts.
+``v2a4``, ``v2a7``). The tree figures are the tree builder's own estimates at the slow corner, which read 10 to
+20 ps above the sign-off's mean insertion delay (1.2 base: 302 to 319 against 292; 2.0 base: 250 to
+271 against 250).
 
 Clock gating in synthesis
 -------------------------
@@ -34,7 +35,7 @@ Tree                                   latency (ps)       buffers  gates  hold e
 LVT BUFx12f, as 1.0                    303 to 322         1,837    794    8,330
 LVT, gate copies of any size           279 to 297         1,890    2,111  6,127
 SLVT BUFx12f, gate copies              252 to 272         1,480    1,951  5,399
-SLVT, gate copies, skew limit 15 ps    272 to 290         1,823    --     5,903
+SLVT, gate copies, skew limit 15 ps    272 to 290         1,556    1,923  5,903
 LVT, copies of ICGx1 and ICGx2 only    313 to 329         2,932    1,902  7,693
 SLVT, copies of ICGx1 and ICGx2 only   250 to 268         1,823    3,826  4,558
 **SLVT BUFx12f, no copies**            **250 to 271**     1,682    754    4,951

@@ -56,6 +56,8 @@ v2-a7         base      routed     +34.7      0           +7.1      0          0
 v2-a8         base      routed     +5.7       0           +7.7      0          0          not read
 whole-1.0     base      signed     +23.9      0           +6.8      0          0          28,509
 whole-1.0s    strip     signed     +19.9      0           +8.5      0          0          28,619
+whole-1.1     base      signed     +22.5      0           +7.5      0          0          28,655
+whole-1.1s    strip     signed     +22.5      0           +8.5      0          0          28,800
 signoff-06    base      signed     +41.7      0           +5.1      0          0          27,757
 signoff-06s   strip     signed     +36.5      0           +9.3      0          0          27,794
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
@@ -81,7 +83,8 @@ runs of the 1.2 patch, not signed off (``eco-02-metal-only.rst``).
 release 2.0 (``power-01.rst``). The ``v2-`` rows are working builds of the 2.0 flow in the base outline,
 with the router's extraction figures of their final stage (``v2-01-implementation.rst``); their area was
 not read. ``signoff-06`` and ``signoff-06s`` are the whole sign-off of release 2.0, and ``whole-1.0`` and
-``whole-1.0s`` that of release 1.0 run again from ``make signoff SIGNOFF_RELEASE=1.0``
+``whole-1.0s`` that of release 1.0 run again from ``make signoff SIGNOFF_RELEASE=1.0``, and ``whole-1.1`` and
+``whole-1.1s`` that of 1.1
 (``signoff-06-whole.rst``). The area of a signed row is the sign-off's cell area plus the macros'.
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so

@@ -91,5 +91,9 @@ Release 1.1
 ``make signoff SIGNOFF_RELEASE=1.1`` was started for both outlines beside the 2.0 runs. Both first runs
 ended without a verdict: the base's when the two calls copied the 1.1 sources at once (a race on
 ``build/eco/src``), the second revision's when the machine's memory ended its sign-off process while
-three sign-offs ran. Both were started again, one after the other, once the 2.0 runs were done; their
-verdicts are added here when they end.
+three sign-offs ran. Both were started again once the 2.0 runs were done, each as its own call with
+the sources copied: ``whole-1.1`` SIGNOFF PASS dddc-1.1-base (29 passed) and ``whole-1.1s`` SIGNOFF PASS
+dddc-1.1-strip (29 passed), setup +22.5 / +22.5 ps, hold +7.5 / +8.5 ps, IR 2.55% / 2.85%, 112.96 /
+113.56 mW, the figures of ``release-1.1r`` and ``release-1.1s``. The base's project checks all passed
+(floorplan and scan, four-state, scan shift, views, top-level reading, the ECO proof and its bad
+case). The second revision's project checks were still running when this record was written.

@@ -37,12 +37,13 @@ patches and the bench's code vectors are locked and unchanged.
 
 - Closed in this work: the baseline of 1.2 (`power-01`), the 2.0 flow and configurations, the whole
   sign-off of 2.0 from a clean clone (`signoff-06`, `signoff-06s`: SIGNOFF PASS, 30 passed each, with the `[frozen]` check holding 1.2's pins, pin order, outline and ports), the project's checks on both outlines, and the whole
-  sign-off of 1.0 in both outlines (`whole-1.0`, `whole-1.0s`: SIGNOFF PASS), which found that
-  `make signoff SIGNOFF_RELEASE=1.0` tried to rebuild the frozen sources in place; that is mended.
+  sign-off of 1.0 and 1.1 in both outlines (`whole-1.0`, `whole-1.0s`, `whole-1.1`, `whole-1.1s`:
+  SIGNOFF PASS each), which found that `make signoff SIGNOFF_RELEASE=1.0` tried to rebuild the frozen
+  sources in place; that is mended.
 - Open: the clock insertion delay and the hold buffer targets of 2.0 (below, and `signoff/pending`);
-  `make signoff SIGNOFF_RELEASE=1.1` run whole (both runs were ended by the machine's memory while
-  three sign-offs ran side by side, and were not repeated); the release runs of 2.0 with the lock and
-  record checks, and the tag `v2.0`.
+  the project's checks of the 1.1 second revision in `whole-1.1s` (running when this was written);
+  `make signoff SIGNOFF_RELEASE=1.2` run whole since 2.0's changes; the release runs of 2.0 with the
+  lock and record checks, and the tag `v2.0`.
 
 Known weaknesses:
 

@@ -16,7 +16,7 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 | release | commit | tag | what it is | signed off by |
 |---|---|---|---|---|
 | 1.0 | 2b247f45b0e0a94cb8b33381e930d44216458761 | `v1.0` | the frozen RTL of commit b74456c in both outlines | `signoff/dddc_1.0.toml`, `signoff/dddc_strip_1.0.toml` (as `dddc.toml` and `dddc_strip.toml` then): SIGNOFF PASS in `release-1.0` and `release-1.0s`; whole again in `whole-1.0` and `whole-1.0s` |
-| 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (release runs at e3d517aaa14bad5387dd21e4d29b309b9a77cc53, with records only added) | `v1.1` | `LOG_THRESHOLD` and `IRQ_STATUS` bit 3, a functional ECO on the 1.0 layouts, with spare cells | `signoff/dddc_1.1.toml`, `signoff/dddc_strip_1.1.toml` (as `dddc.toml` and `dddc_strip.toml` then): SIGNOFF PASS in `release-1.1r` and `release-1.1s` |
+| 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (release runs at e3d517aaa14bad5387dd21e4d29b309b9a77cc53, with records only added) | `v1.1` | `LOG_THRESHOLD` and `IRQ_STATUS` bit 3, a functional ECO on the 1.0 layouts, with spare cells | `signoff/dddc_1.1.toml`, `signoff/dddc_strip_1.1.toml` (as `dddc.toml` and `dddc_strip.toml` then): SIGNOFF PASS in `release-1.1r` and `release-1.1s`; whole again in `whole-1.1` and `whole-1.1s` |
 | 1.2 | 59eae3d1705b30befdcada65de6e684e22feecc1 (built and signed off; release runs at a5a6aea74d346c173413f355292d053daafe2c80, with records only added) | `v1.2` | `IRQ_STATUS` bit 4 on each entry that the full error log refuses, a metal-only ECO on the spares of 1.1 | `signoff/dddc_1.2.toml`, `signoff/dddc_strip_1.2.toml`: SIGNOFF PASS in `release-1.2r` and `release-1.2s` |
 | 2.0 | not released; built and signed off at b1c57f0a6ae327904e9e58c3b646c346c9612a83 | none | the RTL of 1.2 laid out anew for power in both outlines, with the pins of 1.2 | `signoff/dddc_2.0.toml`, `signoff/dddc_strip_2.0.toml`: SIGNOFF PASS in `signoff-06` and `signoff-06s` (whole runs with `--record`; no release run yet) |
 

@@ -94,6 +94,6 @@ ended without a verdict: the base's when the two calls copied the 1.1 sources at
 three sign-offs ran. Both were started again once the 2.0 runs were done, each as its own call with
 the sources copied: ``whole-1.1`` SIGNOFF PASS dddc-1.1-base (29 passed) and ``whole-1.1s`` SIGNOFF PASS
 dddc-1.1-strip (29 passed), setup +22.5 / +22.5 ps, hold +7.5 / +8.5 ps, IR 2.55% / 2.85%, 112.96 /
-113.56 mW, the figures of ``release-1.1r`` and ``release-1.1s``. The base's project checks all passed
-(floorplan and scan, four-state, scan shift, views, top-level reading, the ECO proof and its bad
-case). The second revision's project checks were still running when this record was written.
+113.56 mW, the figures of ``release-1.1r`` and ``release-1.1s``. The project's checks all passed in both
+(floorplan and scan, four-state, scan shift, views, top-level reading, the ECO proof and its bad case,
+and for the second revision the pin comparison, chain order and netlist equivalence with its bad case).

@@ -41,7 +41,6 @@ patches and the bench's code vectors are locked and unchanged.
   SIGNOFF PASS each), which found that `make signoff SIGNOFF_RELEASE=1.0` tried to rebuild the frozen
   sources in place; that is mended.
 - Open: the clock insertion delay and the hold buffer targets of 2.0 (below, and `signoff/pending`);
-  the project's checks of the 1.1 second revision in `whole-1.1s` (running when this was written);
   `make signoff SIGNOFF_RELEASE=1.2` run whole since 2.0's changes; the release runs of 2.0 with the
   lock and record checks, and the tag `v2.0`.
 

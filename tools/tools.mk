@@ -30,3 +30,22 @@ SYNTH_GATED_SCRIPT = tools/synth_gated.tcl
 run_gated_synthesis = $(SYNTHESIS) --run-record $(1)/run.json $(SYNTH_GATED_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1
 CLOCK_TREE_HOOK = tools/clock_tree.tcl
 V2_ROUTE_REPAIR_HOOK = tools/route_repair_2.0.tcl
+
+# trials of the tree builder on the 2.0 placement of VARIANT (or TRIAL_IN), each a short run that
+# writes only its log: make clock-tree-trial TRIAL=NAME TRIAL_GATE=SL:x5 TRIAL_OPTIONS='-load_ratio 0.8'
+TRIAL_IN = $(V2_PLACE)
+TRIAL_GATE =
+TRIAL_BUFFERS = BUFx12f_ASAP7_75t_SL
+TRIAL_MAX_SKEW = 30
+TRIAL_OPTIONS =
+TRIAL_THREADS = 2
+trial_saved_goal := $(.DEFAULT_GOAL)
+clock-tree-trial:
+	test -n "$(TRIAL)"
+	mkdir -p $(V2_RUN)/trials
+	IN=$(TRIAL_IN) TRIAL_GATE="$(TRIAL_GATE)" TRIAL_BUFFERS="$(TRIAL_BUFFERS)" TRIAL_MAX_SKEW=$(TRIAL_MAX_SKEW) \
+	  TRIAL_OPTIONS="$(TRIAL_OPTIONS)" $(PNR) -threads $(TRIAL_THREADS) -no_init -no_splash -exit \
+	  -log $(V2_RUN)/trials/$(TRIAL).log tools/clock_tree_trial.tcl > /dev/null
+	grep -h 'CTS-0901\|^RESULT' $(V2_RUN)/trials/$(TRIAL).log
+# the trial is never the default goal
+.DEFAULT_GOAL := $(trial_saved_goal)

@@ -10,6 +10,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the tree runs on M5, whose resistance is well below the platform's clock estimate
 set_wire_rc -clock -layer M5
 
+# Every clock gate, the design's own and those of synthesis, takes the tree's gate cell before the
+# tree is built: a strong SLVT gate drives its branch with fewer buffers below it, and the tree behind
+# the gates, which holds most registers, gets shorter (runs/v2-02-clock-gates.rst).
+set resized 0
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_TREE)]
+if {$gate_master eq "NULL"} {
+  error "cts: no cell $::env(CLOCK_GATE_TREE)"
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || $master eq $gate_master} continue
+  $inst swapMaster $gate_master
+  incr resized
+}
+if {!$resized} {
+  error "cts: no clock gate to resize"
+}
+puts "cts: $resized clock gates resized to $::env(CLOCK_GATE_TREE)"
+detailed_placement
+
 # the srams stay on the tree, whose builder hangs them on leaf nets among the registers
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
   source $::env(CLOCK_TREE_HOOK)

@@ -50,7 +50,7 @@ v2_place_settings = $(layout_settings) V2_SCAN_ORDER SPARE_PITCH_UM SPARE_REACH_
 
 v2_cts_files = flow/read_corners.tcl flow/2.0/cts.tcl flow/scan_reorder.tcl flow/checks.tcl \
   $(FUNC_SDC) $(CLOCK_TREE_HOOK)
-v2_cts_settings = $(layout_settings) CLOCK_TREE_BUFFER CLOCK_TREE_HOOK CTS_HOLD_MARGIN
+v2_cts_settings = $(layout_settings) CLOCK_TREE_BUFFER CLOCK_GATE_TREE CLOCK_TREE_HOOK CTS_HOLD_MARGIN
 
 v2_scan_hold_files = flow/read_corners.tcl flow/2.0/scan_hold.tcl flow/checks.tcl $(SHIFT_SDC)
 v2_scan_hold_settings = $(layout_settings) SCAN_HOLD_MARGIN
@@ -72,7 +72,9 @@ v2_gds_settings = $(gds_settings)
 
 # the clock tree: SLVT buffers of one size, from the root to the leaves
 CLOCK_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
-export CLOCK_TREE_BUFFER CLOCK_TREE_HOOK
+# and every clock gate resized to one strong SLVT gate before the tree is built
+CLOCK_GATE_TREE = ICGx5_ASAP7_75t_SL
+export CLOCK_TREE_BUFFER CLOCK_GATE_TREE CLOCK_TREE_HOOK
 
 # hold is padded mostly on routed wires: on the estimates of the tree only the ends that miss by far
 CTS_HOLD_MARGIN = -10

@@ -6,6 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# SLVT cells go back to LVT where the routed wires leave setup slack above VT_RECOVERY_KEEP ps
+# (runs/v2-02-clock-gates.rst); the wires stay as routed
+source flow/2.0/vt_recover.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT).vt.spef
+read_spef $::env(OUT).vt.spef
+report_worst_slack -max -digits 1
+vt_recover $::env(VT_RECOVERY_KEEP)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # fill every row; the taps stay
 set fillers {}
 foreach vt {L SL} {

@@ -64,8 +64,8 @@ v2_route_settings = $(layout_settings) ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
 v2_eco_files = flow/2.0/eco.tcl flow/checks.tcl $(FUNC_SDC) $(ECO_REPAIR_HOOK)
 v2_eco_settings = $(layout_settings) FAST_LIBS ECO_HOLD_MARGIN
 
-v2_final_files = flow/read_corners.tcl flow/2.0/final.tcl flow/2.0/spare_reach.tcl flow/checks.tcl $(FUNC_SDC)
-v2_final_settings = $(layout_settings) SPARE_REACH_UM
+v2_final_files = flow/read_corners.tcl flow/2.0/final.tcl flow/2.0/vt_recover.tcl flow/2.0/spare_reach.tcl flow/checks.tcl $(FUNC_SDC)
+v2_final_settings = $(layout_settings) SPARE_REACH_UM VT_RECOVERY_KEEP
 
 v2_gds_files = $(gds_files)
 v2_gds_settings = $(gds_settings)
@@ -74,6 +74,9 @@ v2_gds_settings = $(gds_settings)
 CLOCK_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
 # and every clock gate resized to one strong SLVT gate before the tree is built
 CLOCK_GATE_TREE = ICGx5_ASAP7_75t_SL
+# SLVT cells of the data paths go back to LVT at the final stage where setup slack stays above this (ps)
+VT_RECOVERY_KEEP = 30
+export VT_RECOVERY_KEEP
 export CLOCK_TREE_BUFFER CLOCK_GATE_TREE CLOCK_TREE_HOOK
 
 # hold is padded mostly on routed wires: on the estimates of the tree only the ends that miss by far

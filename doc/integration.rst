@@ -189,27 +189,28 @@ block's insertion delay below, which the clock tree of each outline sets.
      - Second revision
      - Run
    * - ``clk`` insertion delay at SS, mean over the registers (ps)
-     - 250
-     - 241
-     - signoff-06, signoff-06s
+     - 230.2
+     - 223.1
+     - signoff-08, signoff-08s
    * - ``clk`` insertion delay at FF, mean over the registers (ps)
-     - 164
-     - 161
-     - signoff-06, signoff-06s
+     - 153.9
+     - 148.5
+     - signoff-08, signoff-08s
    * - ``clk`` skew over the registers at SS (ps)
-     - 21
-     - 27
-     - signoff-06, signoff-06s
+     - 26.4
+     - 25.7
+     - signoff-08, signoff-08s
    * - ``clk`` skew at the port registers at SS (ps)
-     - 12
-     - 15
-     - signoff-06, signoff-06s
+     - 16.4
+     - 17.4
+     - signoff-08, signoff-08s
    * - ``pclk`` insertion delay at SS, mean over the registers (ps)
-     - 164
-     - 131
-     - signoff-06, signoff-06s
+     - 164.2
+     - 129.9
+     - signoff-08, signoff-08s
 
-These are the figures of release 2.0, whose tree is built from SLVT buffers. Those of releases 1.0 to
+These are the figures of release 2.0, whose tree is built from SLVT buffers behind clock gates that are
+all SLVT ``ICGx5`` cells. Those of releases 1.0 to
 1.2 were 292 and 323 ps at SS and 179 and 197 ps at FF (``power-01``, ``power-01s``), so a top that was
 balanced to 1.2 must be balanced again.
 
@@ -393,13 +394,15 @@ Release 2.0 is a new layout of the RTL of release 1.2 in both outlines. The func
 pins and their order, the outline and the bump rule are those of 1.2 in each outline. Synthesis puts
 clock gates on the enables of register banks of four bits or more (509 gates on 5,210 register bits,
 beside the design's own 245 gates), except the input registers, whose enable multiplexer holds their
-data for hold. The gates open during scan shift as the design's own do. The clock tree is built from
-SLVT buffers, which shortens the insertion delay (section Clocks), and the grid changed as described in
+data for hold. The gates open during scan shift as the design's own do. Every clock gate is resized to
+one SLVT ``ICGx5`` cell before the clock tree, which is built from SLVT buffers; both shorten the
+insertion delay (section Clocks). After routing, SLVT cells of the data paths go back to LVT where
+30 ps of setup slack stays, with no wire changed, and the grid changed as described in
 section Supply and bumps. Spare cell clusters of the mix of release 1.1 are placed with the logic: 102 in
 the base and 104 in the second revision, every cell of the placement stage within 19.3 um and 18.7 um
 of one. The cells that the tree and the later repairs add were not measured against them. The dddc spare cells document lists the clusters of release 1.1 and 1.2,
 not those of 2.0. The scan chains are stitched anew, and the second revision keeps the base's order of
-this release. The run record ``v2-01`` gives the method and the runs.
+this release. The run records ``v2-01`` and ``v2-02`` give the method and the runs.
 
 Views
 =====
@@ -448,7 +451,7 @@ Results
 =======
 
 Each figure comes from the run named in its row. The figures are those of release 2.0, from
-``signoff-06`` and ``signoff-06s``; those of releases 1.0 to 1.2 are in their run records and the
+``signoff-08`` and ``signoff-08s``; those of releases 1.0 to 1.2 are in their run records and the
 README. Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted parasitics,
 propagated clocks and 5% OCV. Power and IR drop are at TT on the activity of the sustained workload.
 
@@ -463,54 +466,54 @@ propagated clocks and 5% OCV. Power and IR drop are at TT on the activity of the
    * - sign-off verdict
      - SIGNOFF PASS (30 passed)
      - SIGNOFF PASS (30 passed)
-     - signoff-06, signoff-06s
+     - signoff-08, signoff-08s
    * - worst setup slack, functional mode at SS (ps)
-     - +41.7
-     - +36.5
-     - signoff-06, signoff-06s
+     - +37.0
+     - +30.8
+     - signoff-08, signoff-08s
    * - worst hold slack at FF, both modes (ps)
-     - +5.1
-     - +9.3
-     - signoff-06, signoff-06s
+     - +5.2
+     - +8.5
+     - signoff-08, signoff-08s
    * - static IR drop on ``VDD`` and ``VSS``, at most 3% each (%)
      - 1.00 and 1.49
-     - 1.49 and 1.05
-     - signoff-06, signoff-06s
+     - 1.49 and 1.04
+     - signoff-08, signoff-08s
    * - power, of it in the SRAM macros (mW, estimate)
-     - 105.9 and 64.9
-     - 106.3 and 64.9
-     - signoff-06, signoff-06s
+     - 105.5 and 64.9
+     - 105.7 and 64.9
+     - signoff-08, signoff-08s
    * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
        most 56% second revision, spares counted (%)
-     - 48.1
-     - 50.8
-     - floorplan check in the make signoff of signoff-06
+     - 47.8
+     - 50.6
+     - floorplan check in the make signoff of signoff-08
    * - placed cells, with the tree, repair buffers and spares (at most 100,000 at synthesis)
-     - 94,608
-     - 96,027
-     - signoff-06, signoff-06s
+     - 93,693
+     - 95,550
+     - signoff-08, signoff-08s
    * - equivalence of the routed netlist with the RTL of 1.2 and with its synthesis
      - sign-off rtl and equiv checks passed; the synthesized netlist proved equal to the RTL
      - sign-off rtl and equiv checks passed
-     - signoff-06, signoff-06s
+     - signoff-08, signoff-08s
    * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
      - reference
      - equal
-     - make signoff of signoff-06s
+     - make signoff of signoff-08s
    * - scan chains the same as the base's
      - reference
      - the base's, flop for flop (make v2-chain-order)
-     - make signoff of signoff-06s
+     - make signoff of signoff-08s
    * - pin comparison with the base, and with 1.2 in the same outline
      - reference; 1.2's pins, order, outline and ports unchanged
      - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower; 1.2's
        unchanged
-     - make signoff and the frozen check of signoff-06, signoff-06s
+     - make signoff and the frozen check of signoff-08, signoff-08s
    * - boundary slack from the Liberty views against flat timing of a small top level,
        tolerance 10 ps
      - passes
      - passes
-     - make top-read in the make signoff of signoff-06, signoff-06s
+     - make top-read in the make signoff of signoff-08, signoff-08s
 
 
 Known limits

@@ -60,6 +60,15 @@ whole-1.1     base      signed     +22.5      0           +7.5      0          0
 whole-1.1s    strip     signed     +22.5      0           +8.5      0          0          28,800
 signoff-06    base      signed     +41.7      0           +5.1      0          0          27,757
 signoff-06s   strip     signed     +36.5      0           +9.3      0          0          27,794
+whole-1.2     base      signed     +25.1      0           +7.5      0          0          28,655
+v2-b1         base      routed     +29.7      0           +8.7      0          0          not read
+v2-b1s        strip     routed     +35.3      0           +9.1      0          0          not read
+signoff-07    base      signed     +40.7      0           +5.2      0          0          27,578
+signoff-07s   strip     signed     +37.7      0           +8.5      0          0          27,722
+v2-b2         base      routed     +29.6      0           +8.7      0          0          not read
+v2-b2s        strip     routed     +29.2      0           +9.1      0          0          not read
+signoff-08    base      signed     +37.0      0           +5.2      0          0          27,578
+signoff-08s   strip     signed     +30.8      0           +8.5      0          0          27,722
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -85,7 +94,13 @@ with the router's extraction figures of their final stage (``v2-01-implementatio
 not read. ``signoff-06`` and ``signoff-06s`` are the whole sign-off of release 2.0, and ``whole-1.0`` and
 ``whole-1.0s`` that of release 1.0 run again from ``make signoff SIGNOFF_RELEASE=1.0``, and ``whole-1.1`` and
 ``whole-1.1s`` that of 1.1
-(``signoff-06-whole.rst``). The area of a signed row is the sign-off's cell area plus the macros'.
+(``signoff-06-whole.rst``). ``v2-b1`` and ``v2-b1s`` are working builds with the clock gates resized
+before the tree, and ``v2-b2`` and ``v2-b2s`` with the Vt recovery added, with the flow's figures of
+their final stage (``v2-02-clock-gates.rst``). ``signoff-07`` and ``signoff-07s`` are the whole sign-off
+of the first of these, and ``whole-1.2`` that of release 1.2 run again from ``make signoff
+SIGNOFF_RELEASE=1.2``, with the figures of its record; ``whole-1.2s`` did not finish
+(``signoff-07-whole.rst``). ``signoff-08`` and ``signoff-08s`` are the whole sign-off with both changes
+(``signoff-08-whole.rst``). The area of a signed row is the sign-off's cell area plus the macros'.
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
 that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
@@ -124,6 +139,13 @@ Records
 - ``power-01.rst``: the power, clock tree and hold buffers of release 1.2, the baseline of 2.0.
 - ``v2-01-implementation.rst``: the runs that chose the flow of release 2.0: clock gating in synthesis,
   the clock tree, the hold margins, the grid.
+- ``v2-02-clock-gates.rst``: the clock gates resized to one strong SLVT cell before the tree, judged
+  by trials of the tree builder on one placement, which met the insertion delay, and the Vt recovery
+  after route.
+- ``signoff-08-whole.rst``: the whole sign-off of 2.0 with the resized clock gates and the Vt recovery
+  in both outlines against 1.2, figure by figure.
+- ``signoff-07-whole.rst``: the whole sign-off of 2.0 with the resized clock gates in both outlines,
+  and of release 1.2 run whole again.
 - ``signoff-06-whole.rst``: the whole sign-off of release 2.0 in both outlines against 1.2, and of
   release 1.0 run whole again.
 - ``signoff-05-whole.rst``: the whole sign-off of release 1.2 in both outlines against 1.1.

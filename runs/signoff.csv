@@ -124,11 +124,11 @@ dddc-2.0-base,core_area_um2,59403.9
 dddc-2.0-base,die_area_um2,60500
 dddc-2.0-base,excepted_endpoints,3366
 dddc-2.0-base,exceptions,21
-dddc-2.0-base,hold_slack_ns,0.005224
+dddc-2.0-base,hold_slack_ns,0.005229
 dddc-2.0-base,max_delays_ns,10.889
 dddc-2.0-base,period_ns,0.889
-dddc-2.0-base,power_mw,105.674
-dddc-2.0-base,setup_slack_ns,0.040726
+dddc-2.0-base,power_mw,105.496
+dddc-2.0-base,setup_slack_ns,0.036987
 dddc-2.0-base,synth_cells,75540
 dddc-2.0-base,timed_endpoints,100772
 dddc-2.0-base,wire_length_um,1.1306e+06
@@ -146,8 +146,8 @@ dddc-2.0-strip,exceptions,21
 dddc-2.0-strip,hold_slack_ns,0.008531
 dddc-2.0-strip,max_delays_ns,10.889
 dddc-2.0-strip,period_ns,0.889
-dddc-2.0-strip,power_mw,106.015
-dddc-2.0-strip,setup_slack_ns,0.037652
+dddc-2.0-strip,power_mw,105.68
+dddc-2.0-strip,setup_slack_ns,0.030753
 dddc-2.0-strip,synth_cells,75540
 dddc-2.0-strip,timed_endpoints,100772
 dddc-2.0-strip,wire_length_um,1.08952e+06

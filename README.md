@@ -17,44 +17,55 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 |---|---|---|---|---|
 | 1.0 | 2b247f45b0e0a94cb8b33381e930d44216458761 | `v1.0` | the frozen RTL of commit b74456c in both outlines | `signoff/dddc_1.0.toml`, `signoff/dddc_strip_1.0.toml` (as `dddc.toml` and `dddc_strip.toml` then): SIGNOFF PASS in `release-1.0` and `release-1.0s`; whole again in `whole-1.0` and `whole-1.0s` |
 | 1.1 | 57afcf2d274dc59d9a4bfcdf12f101f0ed0eb8c6 (release runs at e3d517aaa14bad5387dd21e4d29b309b9a77cc53, with records only added) | `v1.1` | `LOG_THRESHOLD` and `IRQ_STATUS` bit 3, a functional ECO on the 1.0 layouts, with spare cells | `signoff/dddc_1.1.toml`, `signoff/dddc_strip_1.1.toml` (as `dddc.toml` and `dddc_strip.toml` then): SIGNOFF PASS in `release-1.1r` and `release-1.1s`; whole again in `whole-1.1` and `whole-1.1s` |
-| 1.2 | 59eae3d1705b30befdcada65de6e684e22feecc1 (built and signed off; release runs at a5a6aea74d346c173413f355292d053daafe2c80, with records only added) | `v1.2` | `IRQ_STATUS` bit 4 on each entry that the full error log refuses, a metal-only ECO on the spares of 1.1 | `signoff/dddc_1.2.toml`, `signoff/dddc_strip_1.2.toml`: SIGNOFF PASS in `release-1.2r` and `release-1.2s` |
-| 2.0 | not released; built and signed off at b1c57f0a6ae327904e9e58c3b646c346c9612a83 | none | the RTL of 1.2 laid out anew for power in both outlines, with the pins of 1.2 | `signoff/dddc_2.0.toml`, `signoff/dddc_strip_2.0.toml`: SIGNOFF PASS in `signoff-06` and `signoff-06s` (whole runs with `--record`; no release run yet) |
+| 1.2 | 59eae3d1705b30befdcada65de6e684e22feecc1 (built and signed off; release runs at a5a6aea74d346c173413f355292d053daafe2c80, with records only added) | `v1.2` | `IRQ_STATUS` bit 4 on each entry that the full error log refuses, a metal-only ECO on the spares of 1.1 | `signoff/dddc_1.2.toml`, `signoff/dddc_strip_1.2.toml`: SIGNOFF PASS in `release-1.2r` and `release-1.2s`; whole again in `whole-1.2` (base); the second outline's whole run did not finish |
+| 2.0 | not released; built and signed off at 77e42d39379c65d9c6f4152d667390cbf56454eb | none | the RTL of 1.2 laid out anew for power in both outlines, with the pins of 1.2 | `signoff/dddc_2.0.toml`, `signoff/dddc_strip_2.0.toml`: SIGNOFF PASS in `signoff-08` and `signoff-08s` (30 passed each) (whole runs with `--record`; no release run yet) |
 
 Each release's record is in `runs/`: `release-1.0.rst`, `release-1.1.rst` and `release-1.2.rst`, with
 the whole sign-off records and the ECO records `eco-01-log-threshold.rst` and `eco-02-metal-only.rst`.
-Release 2.0 has the baseline `power-01.rst`, the implementation record `v2-01-implementation.rst` and
-the whole sign-off `signoff-06-whole.rst`. The commits are given in full because a tag may not travel
-with a copy of the repository. `make signoff` signs off 2.0; `SIGNOFF_RELEASE=1.0`, `1.1` or `1.2`
-signs off an earlier release with its own configurations.
+Release 2.0 has the baseline `power-01.rst`, the implementation records `v2-01-implementation.rst` and
+`v2-02-clock-gates.rst`, and the whole sign-off records `signoff-06-whole.rst`, `signoff-07-whole.rst`
+and `signoff-08-whole.rst`. The commits are given in full because a tag may not travel with a copy of
+the repository. `make signoff` signs off 2.0; `SIGNOFF_RELEASE=1.0`, `1.1` or `1.2` signs off an
+earlier release with its own configurations.
 
 ## Status
 
+The figures below come from `signoff-08` and `signoff-08s`, `make signoff` on a clean clone of commit
+77e42d39379c65d9c6f4152d667390cbf56454eb; later commits change documents and records only.
+
 Release 2.0 is a new layout of the RTL of 1.2 (`ID` 0xDDDC0003) in both outlines, with the pins, pin
 order, outline and ports of 1.2 in each outline. Synthesis puts clock gates on the enables of register
-banks, the clock tree is built from SLVT buffers, hold is padded mostly on routed wires, and the grid
-has M8 and M9 straps under the bump columns (`runs/v2-01-implementation.rst`). The testbench, the bench
-patches and the bench's code vectors are locked and unchanged.
+banks; every clock gate is resized to one SLVT `ICGx5` before the clock tree, which is built from SLVT
+buffers; hold is padded mostly on routed wires; SLVT cells of the data paths go back to LVT after
+route where 30 ps of setup slack stays; and the grid has M8 and M9 straps under the bump columns
+(`runs/v2-01-implementation.rst`, `runs/v2-02-clock-gates.rst`). The testbench, the bench patches and
+the bench's code vectors are locked and unchanged.
 
-- Closed in this work: the baseline of 1.2 (`power-01`), the 2.0 flow and configurations, the whole
-  sign-off of 2.0 from a clean clone (`signoff-06`, `signoff-06s`: SIGNOFF PASS, 30 passed each, with the `[frozen]` check holding 1.2's pins, pin order, outline and ports), the project's checks on both outlines, and the whole
-  sign-off of 1.0 and 1.1 in both outlines (`whole-1.0`, `whole-1.0s`, `whole-1.1`, `whole-1.1s`:
-  SIGNOFF PASS each), which found that `make signoff SIGNOFF_RELEASE=1.0` tried to rebuild the frozen
-  sources in place; that is mended.
-- Open: the clock insertion delay and the hold buffer targets of 2.0 (below, and `signoff/pending`);
-  `make signoff SIGNOFF_RELEASE=1.2` run whole since 2.0's changes; the release runs of 2.0 with the
-  lock and record checks, and the tag `v2.0`.
+- Closed in this work: the clock insertion delay target of 2.0 (clock gates resized before the tree:
+  230.2 and 223.1 ps at SS against at most 240), the whole sign-off of 2.0 with it
+  (`signoff-07`, `signoff-07s`: SIGNOFF PASS) and with the Vt recovery that brought the second
+  outline's SLVT share back under 1.2's (4.7% against 13.9%; `signoff-08`, `signoff-08s`: SIGNOFF PASS, 30 passed each, every project check passed), and `make signoff SIGNOFF_RELEASE=1.2` run
+  whole in the base (`whole-1.2`: SIGNOFF PASS, 30 passed, every project check passed).
+- Open: the hold buffer target (6,233 and 7,450 against at most 3,163 and 4,035; `signoff/pending`);
+  the release runs of 2.0 with the lock and record checks, and the tag `v2.0`; the whole run of
+  `SIGNOFF_RELEASE=1.2` in the second outline, whose sign-off passed every group up to gatesim and was
+  then ended by the machine's memory (`runs/signoff-07-whole.rst`).
+- The views of 2.0 are written one corner to a session, from constraints without the drivers of the
+  inputs, as the sign-off's corrected notes on closing ask; `make top-read` compares them with flat
+  timing within 10 ps.
 
 Known weaknesses:
 
-- The hold buffers of 2.0 are as many as in 1.2 (6,449 and 7,864 against 6,326 and 8,070): the gated
-  registers hang on branches that part high in the tree, and the input registers need the derate spread
-  of their clock path in data delay (`runs/v2-01-implementation.rst`).
-- The clock insertion delay of 2.0 is about 250 ps at SS in the base, over the 240 ps aimed at; a tree
-  with copies of the clock gates reached it but cost 4 mW.
-- The worst hold of the 2.0 base is +5.1 ps, a scan shift path from `scan_in[4]`, just over the +5 ps
-  aimed at.
+- The hold buffers of 2.0 are about as many as in 1.2 (6,233 and 7,450 against 6,326 and 8,070): the
+  port class follows from the minimum input delay of 0 against the register at the mean arrival, and
+  the gated registers hang on branches that part high in the tree (`runs/v2-01-implementation.rst`).
+- The worst hold of the 2.0 base is +5.2 ps, just over the +5 ps aimed at.
+- The Vt recovery spends setup slack down to 30 ps by the flow's extraction; the sign-off's worst setup
+  is +37.0 and +30.8 ps.
 - The spare clusters of 2.0 were measured against the cells of the placement stage, not against the
   clock and hold buffers added later.
+- `make signoff SIGNOFF_RELEASE=1.2` writes 1.2's layout pictures over the committed pictures of 2.0,
+  which share their paths.
 - In the second revision of 1.2 the patch changes two metal layers and two via layers more than in the
   base (the stub to `net16659`, drawn on M5 and M6 by the router's second pass).
 - One mutant in control logic survives (`reg_done` stuck at 1 changes no value at the ports), and one
@@ -75,26 +86,27 @@ Known weaknesses:
 
 | target | limit or aim of 2.0 | 2.0 base | 2.0 second revision | 1.2 (base / second) |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV; at least +20 ps | +41.7 ps | +36.5 ps | +25.1 / +20.7 ps |
-| hold at FF, both modes | 8 ps uncertainty; at least +5 ps | +5.1 ps | +9.3 ps | +7.5 / +8.5 ps |
-| power at TT on the workload outside the SRAMs | at most 43.3 / 43.8 mW | 41.0 mW (-14.7%) | 41.4 mW (-14.9%) | 48.1 / 48.7 mW |
-| power at TT on the workload, total | below 1.2's | 105.9 mW (64.9 in SRAMs, estimate) | 106.3 mW | 113.0 / 113.6 mW |
-| clock insertion delay at SS, mean | at most 240 ps; sign-off `clocks` passes | 250 ps (missed; `clocks` passes) | 241 ps (missed; `clocks` passes) | 292 / 323 ps |
-| hold buffers, project's classes | at most half of 1.2's | 6,449 (missed) | 7,864 (missed) | 6,326 / 8,070 |
-| static IR drop, VDD and VSS | 3% per rail; at most 2.5% | 1.00% and 1.49% | 1.49% and 1.05% | 2.08% and 2.55% / 2.85% and 2.85% |
-| SLVT share | at most 35% of cells; not above 1.2's | 10.1% | 12.8% | 14.2% / 13.9% |
-| utilization, core less keep-out | 50% base, at most 56% after the strip | 48.1% | 50.8% | 49.3% / 52.2% |
+| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV; at least +20 ps | +37.0 ps | +30.8 ps | +25.1 / +20.7 ps |
+| hold at FF, both modes | 8 ps uncertainty; at least +5 ps | +5.2 ps | +8.5 ps | +7.5 / +8.5 ps |
+| power at TT on the workload outside the SRAMs | at most 43.3 / 43.8 mW | 40.6 mW (-15.5%) | 40.8 mW (-16.2%) | 48.1 / 48.7 mW |
+| power at TT on the workload, total | below 1.2's | 105.5 mW (64.9 in SRAMs, estimate) | 105.7 mW | 113.0 / 113.6 mW |
+| clock insertion delay at SS, mean | at most 240 ps; sign-off `clocks` passes | 230.2 ps (`clocks` passes) | 223.1 ps (`clocks` passes) | 292 / 323 ps |
+| hold buffers, project's classes | at most half of 1.2's | 6,233 (missed) | 7,450 (missed) | 6,326 / 8,070 |
+| static IR drop, VDD and VSS | 3% per rail; at most 2.5% | 1.00% and 1.49% | 1.49% and 1.04% | 2.08% and 2.55% / 2.85% and 2.85% |
+| SLVT share | at most 35% of cells; not above 1.2's | 4.4% | 4.7% | 14.2% / 13.9% |
+| utilization, core less keep-out | 50% base, at most 56% after the strip | 47.8% | 50.6% | 49.3% / 52.2% |
 | clean / corrected read latency | at most 4 / 11 cycles | 4 / 10 (bench) | same netlist | 4 / 10 |
 | read and write throughput | 1,000 lines per kcycle each | 1,000 and 1,000 | same netlist | 1,000 and 1,000 |
-| cells | about 50,000 planned, limit 100,000 at synthesis | 75,540 synthesized, 94,608 placed | 96,027 placed | 83,385; 103,985 / 105,912 placed |
-| clock gates | clock gating throughout | 754 (245 of the RTL, 509 from synthesis), 2,602 registers ungated | the same | 245, 7,735 registers ungated |
+| cells | about 50,000 planned, limit 100,000 at synthesis | 75,540 synthesized, 93,693 placed | 95,550 placed | 83,385; 103,985 / 105,912 placed |
+| clock gates | clock gating throughout | 754 `ICGx5` SLVT (245 of the RTL, 509 from synthesis), 2,602 registers ungated | the same | 245, 7,735 registers ungated |
 | scan | full scan, 32 chains of at most 750 | 31 `clk` chains of 747 or 748 and one `pclk` chain, all shifted in simulation | the base's chains, shifted | the same |
 | spares | the mix of 1.1, a cluster within about 20 um of every cell | 102 clusters, every placed cell within 19.3 um after placement | 104 clusters, within 18.7 um | 103 / 105 clusters, within 19.1 / 19.0 um |
 | pins against 1.2 and the base | 1.2's pins, order, outline and ports; north 13.75 um lower in the second | `frozen` passes, 0 changes | `frozen` passes; pin comparison passes, 2,570 pins | |
 | equivalence | proved | synthesized netlist equal to the RTL of 1.2; sign-off `rtl` and `equiv` passed | the same, and equal to the base's | the same |
 | DRC, LVS, routing | no class beyond a stock block's | 0 DRC markers beyond a stock block's classes, LVS by trace, 0 router markers | the same | the same |
 
-Figures of 2.0 come from `signoff-06` and `signoff-06s` (`make signoff` on a clean clone of commit b1c57f0a6ae327904e9e58c3b646c346c9612a83), those of 1.2
+Figures of 2.0 come from `signoff-08` and `signoff-08s` (`make signoff` on a clean clone of commit
+77e42d39379c65d9c6f4152d667390cbf56454eb), the hold buffers from `make hold-buffers` on the same layouts' working build, those of 1.2
 from `signoff-05` and `signoff-05s` and `power-01` and `power-01s`; figures of 1.0 and 1.1 are in their
 run records. Utilization and SLVT share are the project's floorplan check, over the core less the
 keep-out. Power is split by `make power-split`, the clock tree measured by `make clock-report` and the
@@ -123,6 +135,7 @@ bad cases of the project's checks.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow of release 1.0, each stage saving its database under `build/flow/base` |
 | `make eco-final`, `make metal-final` | the functional ECO of 1.1 (`7_final`) and the metal-only ECO of 1.2 (`8_final`) on an outline (`eco/README.rst`) |
 | `make signoff` | builds release 2.0 in both outlines, and 1.0 to 1.2, against whose layouts the pins of 2.0 are held; runs the whole sign-off of each outline with `--record` (`RELEASE=1`: `--release`) and the project's checks; `SIGNOFF_RELEASE=1.0`, `1.1` or `1.2` signs off that release with its own configurations instead |
+| `make clock-tree-trial TRIAL=NAME` | one trial of the tree builder on the 2.0 placement of an outline, with the clock gates resized (`TRIAL_GATE`) and other options, for judging trees before any route (`tools/README.rst`) |
 | `make power-split`, `make clock-report`, `make hold-buffers` | the power by class and the clock tree at SS and FF from a sign-off output folder (`SIGNOFF_OUT`), and the hold buffers by class |
 | `make eco12-points` | chooses the patch points and chain link of 1.2 from both 1.1 layouts (writes `eco/1.2/patch_points.txt`) |
 | `make views`, `make views-commit` | the hand-off views of an outline (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC), and the copy of its LEF and Liberty into `views/`, which the sign-off's `rebuilt` check holds |

@@ -51,3 +51,43 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# supply pins stop at the keep-out
+# The grid writes a pin over the whole of each M9 strap. Every pin shape is cut back to the part
+# outside the keep-out square, split lengthwise so that no sliver is left; the straps still cross it.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      set pieces {}
+      if {$x0 >= $keepout_dbu || $y0 >= $keepout_dbu} {
+        lappend pieces [list $x0 $y0 $x1 $y1]
+      } elseif {$x1 - $x0 > $y1 - $y0} {
+        if {$x1 > $keepout_dbu} {
+          lappend pieces [list $keepout_dbu $y0 $x1 $y1]
+        }
+        if {$y1 > $keepout_dbu} {
+          lappend pieces [list $x0 $keepout_dbu [expr {min($x1, $keepout_dbu)}] $y1]
+        }
+      } else {
+        if {$y1 > $keepout_dbu} {
+          lappend pieces [list $x0 $keepout_dbu $x1 $y1]
+        }
+        if {$x1 > $keepout_dbu} {
+          lappend pieces [list $keepout_dbu $y0 $x1 [expr {min($y1, $keepout_dbu)}]]
+        }
+      }
+      foreach piece $pieces {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer {*}$piece
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+}

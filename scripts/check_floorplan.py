@@ -2,6 +2,7 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets of the plan."""
 import argparse
 import glob
+import os
 import re
 import sys
 from collections import defaultdict
@@ -14,6 +15,7 @@ UTILIZATION_MAX = {"base": 50.0, "strip": 56.0}
 SLVT_SHARE_MAX = 35.0
 CHAINS = 32
 TOP_SIGNAL_LAYER = 7
+SUPPLY_LAYERS = {"M8", "M9"}
 KEEPOUT = DIE_WIDTH / 6.0
 EDGE_PINS_FIRST = KEEPOUT + 2.33
 EDGE_PINS_TOP = STRIP_HEIGHT - 2.25
@@ -41,23 +43,34 @@ MACRO_ORIENTATION = [
     (r"", "fakeram7_256x32", {"N"}),
 ]
 
+# DEF orientations as (x, y) -> (a x + b y, c x + d y)
+ORIENTATIONS = {
+    "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+    "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0),
+}
+
 failures = []
+opened = []
 pending = set()
 listed = set()
 
 
-def report(name, ok, detail):
-    """Prints an item. A miss listed in the pending file under floorplan_NAME is open, not failed."""
-    key = "floorplan_" + name.replace(" ", "_").replace("-", "_")
+def report(name, ok, detail, row=None, alone=True):
+    """Prints an item. A miss listed in the pending file under floorplan_NAME is open, not failed, and so is
+    one under the row of --open-row when the item's faults are all that row's."""
+    key = row or "floorplan_" + name.replace(" ", "_").replace("-", "_")
     if ok:
         verdict = "PASS"
     elif key in pending:
-        verdict = "OPEN"
+        verdict = "OPEN" if alone else "FAIL"
         listed.add(key)
     else:
         verdict = "FAIL"
+    if verdict == "FAIL":
         failures.append(name)
-    print(f"{verdict}  {name}: {detail}")
+    elif verdict == "OPEN":
+        opened.append(f"{name} ({key})")
+    print(f"{verdict}  {name}: {detail}" + (f" (pending row {key})" if verdict == "OPEN" else ""))
 
 
 def read_lef_sizes(paths):
@@ -105,20 +118,75 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def pin_shapes(statement, dbu):
+    """Every shape of one PINS statement as (layer, x0, y0, x1, y1) in um, or None if one can't be read."""
+    words = statement.split()
+    shapes, port, k = [], [], 0
+    try:
+        while k < len(words):
+            word = words[k]
+            if word == "LAYER":
+                layer, k = words[k + 1], k + 2
+                while words[k] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    k += 2
+                if words[k] != "(" or words[k + 3:k + 5] != [")", "("] or words[k + 7] != ")":
+                    return None
+                port.append((layer, [int(words[k + n]) for n in (1, 2, 5, 6)]))
+                k += 8
+                continue
+            if word in ("POLYGON", "VIA"):
+                return None
+            if word in ("PLACED", "FIXED", "COVER"):
+                x, y = int(words[k + 2]), int(words[k + 3])
+                a, b, c, d = ORIENTATIONS[words[k + 5]]
+                for layer, (x0, y0, x1, y1) in port:
+                    xs = (a * x0 + b * y0, a * x1 + b * y1)
+                    ys = (c * x0 + d * y0, c * x1 + d * y1)
+                    shapes.append((layer, (x + min(xs)) / dbu, (y + min(ys)) / dbu, (x + max(xs)) / dbu,
+                                   (y + max(ys)) / dbu))
+                port = []
+                k += 6
+                continue
+            k += 1
+    except (IndexError, ValueError, KeyError):
+        return None
+    return shapes if shapes and not port else None
+
+
+def flow_scripts(folder):
+    """The Tcl scripts of a flow folder, and once each the scripts that they source by a fixed path."""
+    queue = sorted(glob.glob(os.path.join(folder, "*.tcl")))
+    scripts, missing = {}, []
+    while queue:
+        path = os.path.normpath(queue.pop(0))
+        if path in scripts:
+            continue
+        with open(path) as script:
+            scripts[path] = script.read()
+        for sourced in re.findall(r"^\s*source\s+([^\s$\[]+)\s*$", scripts[path], re.M):
+            if os.path.isfile(sourced):
+                queue.append(sourced)
+            else:
+                missing.append(f"{sourced} from {path}")
+    return scripts, missing
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--variant", choices=sorted(DIE_HEIGHT), default="base")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--flow", default="flow")
+    parser.add_argument("--flow", required=True, help="folder of the flow scripts of the checked release")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--open-row", help="pending row under which supply pins in the keep-out are open")
     args = parser.parse_args()
 
     try:
         with open(args.pending) as rows:
-            pending.update(line.split()[0] for line in rows if line.strip().startswith("floorplan_"))
+            keys = {line.split()[0] for line in rows if line.strip()}
     except FileNotFoundError:
-        pass
+        keys = set()
+    pending.update(key for key in keys if key.startswith("floorplan_") or key == args.open_row)
 
     sizes = read_lef_sizes(args.lef)
     header, found = sections(args.def_file)
@@ -215,6 +283,26 @@ def main():
         elif in_keepout(x - 0.1, y - 0.1, x + 0.1, y + 0.1):
             wrong.append(f"{name} in the keep-out")
     report("pin sides and zones", not wrong, f"{len(pins)} pins, {len(wrong)} misplaced {wrong[:4]}")
+
+    # every pin shape, signal or supply, on any layer
+    inside, unread, count, supply_count = [], [], 0, 0
+    for statement in found["PINS"]:
+        name = unescape(statement.split()[1])
+        shapes = pin_shapes(statement, dbu)
+        if shapes is None:
+            unread.append(name)
+            continue
+        layers = [layer for layer, x0, y0, x1, y1 in shapes if x0 < keepout and y0 < keepout and x1 > 0 and y1 > 0]
+        if layers:
+            count += len(layers)
+            if "USE POWER" in statement or "USE GROUND" in statement:
+                supply_count += sum(1 for layer in layers if layer in SUPPLY_LAYERS)
+            inside.append(f"{name} on {' '.join(sorted(set(layers)))} ({len(layers)})")
+    report("keep-out pins", not inside and not unread,
+           f"{count} pin shapes, signal or supply, of any layer in the {keepout:.3f} um square {inside[:4]}"
+           + (f", unread pins {unread[:4]}" if unread else ""),
+           args.open_row if supply_count else None, supply_count == count and not unread)
+
     order = []
     for device in range(36):
         spots = [pins[f"dfi_rddata[{144 * beat + 4 * device + bit}]"][2] for beat in range(4) for bit in range(4)
@@ -297,13 +385,25 @@ def main():
            f"({core_flops} clk flops on {CHAINS - 1} chains)")
     report("scan chain ends", not tails, f"chains ending on a synchronizer's first stage {tails}")
 
-    # routing layers set in the flow
-    settings = []
-    for path in sorted(glob.glob(f"{args.flow}/*.tcl")):
-        with open(path) as script:
-            settings += re.findall(r"set_routing_layers\s+.*-signal\s+M(\d)-M(\d)", script.read())
-    report("routing layers", bool(settings) and all(int(top) <= TOP_SIGNAL_LAYER for _, top in settings),
-           f"signal layers {['M%s-M%s' % s for s in settings]}, none above M{TOP_SIGNAL_LAYER}")
+    # routing layers set in the flow of the checked release
+    scripts, missing = flow_scripts(args.flow)
+    settings, unread = [], []
+    for path, text in scripts.items():
+        for number, line in enumerate(text.split("\n"), 1):
+            if "set_routing_layers" not in line:
+                continue
+            found_layers = re.search(r"set_routing_layers\s+.*-signal\s+M(\d)-M(\d)", line)
+            if found_layers:
+                settings.append((path, *found_layers.groups()))
+            else:
+                unread.append(f"{path}:{number}")
+    high = sorted({f"M{bottom}-M{top} in {path}" for path, bottom, top in settings if int(top) > TOP_SIGNAL_LAYER})
+    layers = sorted({f"M{bottom}-M{top}" for _, bottom, top in settings})
+    report("routing layers", bool(settings) and not high and not missing,
+           f"signal layers {layers} in {len(settings)} settings of {len(scripts)} scripts of {args.flow} and those "
+           f"they source, none above M{TOP_SIGNAL_LAYER}, above {high[:4]}"
+           + (f", sourced scripts missing {missing[:4]}" if missing else "")
+           + (f", layers not given as numbers at {unread[:4]}" if unread else ""))
 
     # vt mix
     logic = [c for c in cells if not c[1].startswith(("fakeram", "TAPCELL", "FILLER", "DECAP"))]
@@ -314,7 +414,11 @@ def main():
     for key in sorted(pending - listed):
         print(f"FAIL  pending: {key} is listed, but nothing fails under it")
         failures.append(key)
-    print(f"floorplan check: {'FAILED ' + ', '.join(failures) if failures else 'passed'}")
+    if args.open_row and args.open_row not in pending:
+        print(f"FAIL  pending: {args.open_row} is not in {args.pending}")
+        failures.append(args.open_row)
+    opens = f", open {', '.join(opened)}" if opened else ""
+    print(f"floorplan check: {'FAILED ' + ', '.join(failures) if failures else 'passed'}{opens}")
     return 1 if failures else 0
 
 

@@ -22,16 +22,25 @@ ORIENTATIONS = {
 }
 
 failures = []
+opened = []
+open_row = {"key": None, "listed": False, "used": False}
 
 
 class Unreadable(Exception):
     pass
 
 
-def report(name, ok, detail):
-    print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
-    if not ok:
+def report(name, ok, detail, known=False, alone=False):
+    """Prints an item. With an open row in the pending file, a miss whose faults are all the row's known
+    ones is open, not failed."""
+    listed = known and open_row["listed"]
+    open_row["used"] |= listed and not ok
+    verdict = "PASS" if ok else "OPEN" if listed and alone else "FAIL"
+    print(f"{verdict}  {name}: {detail}" + (f" (pending row {open_row['key']})" if verdict == "OPEN" else ""))
+    if verdict == "FAIL":
         failures.append(name)
+    elif verdict == "OPEN":
+        opened.append(name)
 
 
 def region(rects):
@@ -212,7 +221,18 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", nargs="+", default=[])
     parser.add_argument("--sources", help="sign-off configuration whose power.sources lie on the supply pins")
+    parser.add_argument("--open-row",
+                        help="pending row under which supply pins and bump feed points in the keep-out are open")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+
+    if args.open_row:
+        open_row["key"] = args.open_row
+        try:
+            with open(args.pending) as rows:
+                open_row["listed"] = args.open_row in {line.split()[0] for line in rows if line.strip()}
+        except FileNotFoundError:
+            pass
 
     try:
         die, def_pins, straps = read_def(args.def_file)
@@ -273,17 +293,19 @@ def main():
     report("obstructions", closed, "um2 of M1 to M7 not obstructed outside the pins and the keep-out: "
            + ", ".join(detail))
 
-    # keep-out
-    inside = []
+    # keep-out, clear of every pin shape, signal or supply, on any layer
+    inside, count, supply_count = [], 0, 0
     for source, pins in (("LEF", lef_pins), ("DEF", def_pins)):
         for name, (_, use, shapes) in pins.items():
             for layer, rect in shapes:
-                signal = use not in ("POWER", "GROUND")
-                if (signal or layer in KEEPOUT_LAYERS) and area(region([rect]) & keepout) > 0:
+                if area(region([rect]) & keepout) > 0:
                     inside.append(f"{source} {name} {layer}")
+                    count += 1
+                    if use in ("POWER", "GROUND") and layer in SUPPLY_LAYERS:
+                        supply_count += 1
     report("keep-out pins", not inside,
-           f"no signal pin and no supply pin below M5 in the {keepout_side / DBU:g} um square; "
-           f"inside {sorted(set(inside))[:6]}")
+           f"{count} pin shapes of the LEF and the DEF in the {keepout_side / DBU:g} um square, signal or supply, "
+           f"on any layer, such as {sorted(set(inside))[:6]}", known=supply_count > 0, alone=supply_count == count)
 
     # supply pins over the straps
     detail, supplied = [], True
@@ -292,16 +314,16 @@ def main():
             shapes = region([r for l, r in lef_pins.get(net, (None, None, []))[2] if l == layer])
             stubs = region([r for l, r in def_pins.get(net, (None, None, []))[2] if l == layer])
             metal = region(straps.get((net, layer), []))
-            uncovered = area(metal - shapes)
+            uncovered = area(metal - keepout - shapes)
             beyond = area(shapes - metal - stubs)
             count = len(straps.get((net, layer), []))
             if not count or uncovered or beyond:
                 supplied = False
             detail.append(f"{net} {layer} {count} straps, {uncovered:.3f} um2 without pin, {beyond:.3f} um2 off the straps")
-    report("supply pins", supplied, ", ".join(detail))
+    report("supply pins", supplied, "pins over the straps outside the keep-out: " + ", ".join(detail))
 
     if args.sources:
-        off, outside, total = [], 0, 0
+        off, outside, kept_out, total = [], 0, 0, 0
         for net, points in sources.items():
             shapes = region([r for l, r in lef_pins.get(net, (None, None, []))[2] if l == "M9"])
             for layer, x, y in points:
@@ -310,11 +332,14 @@ def main():
                 if not (0 < microns(x) < width and 0 < microns(y) < height):
                     outside += 1
                     off.append(f"{net} ({x}, {y}) outside")
+                elif area(kdb.Region(point) & keepout) > 0:
+                    kept_out += 1
+                    off.append(f"{net} ({x}, {y}) in the keep-out")
                 elif layer != "M9" or area(kdb.Region(point) - shapes) > 0:
                     off.append(f"{net} {layer} ({x}, {y})")
         report("bump sources", total > 0 and not off,
                f"{total - len(off)} of {total} feed points on an M9 pin of their rail, {outside} outside the outline, "
-               f"off {off[:4]}")
+               f"{kept_out} in the keep-out, off {off[:4]}", known=kept_out > 0, alone=kept_out == len(off))
     else:
         print("NOTE  bump sources: not checked, no sign-off configuration given")
 
@@ -338,7 +363,14 @@ def main():
         report("liberty corners", falling,
                f"late clock tree delay falls as the voltage rises: {'; '.join(rows) or 'no clock pin in every view'}")
 
-    print("views check: " + ("failed: " + ", ".join(failures) if failures else "passed"))
+    if open_row["key"] and not open_row["listed"]:
+        print(f"FAIL  pending: {open_row['key']} is not in {args.pending}")
+        failures.append(open_row["key"])
+    elif open_row["key"] and not open_row["used"]:
+        print(f"FAIL  pending: {open_row['key']} is listed, but nothing fails under it")
+        failures.append(open_row["key"])
+    opens = f", open {', '.join(opened)} ({open_row['key']})" if opened else ""
+    print("views check: " + ("failed: " + ", ".join(failures) if failures else "passed") + opens)
     sys.exit(1 if failures else 0)
 
 

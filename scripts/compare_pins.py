@@ -7,7 +7,7 @@ import sys
 SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINPROPERTIES",
             "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS"}
 SUPPLY_USES = {"POWER", "GROUND"}
-LOW_LAYERS = re.compile(r"M[1-4]$")
+SUPPLY_LAYERS = {"M8", "M9"}
 SHOWN = 4
 
 # pin shape corners under each orientation, about the pin's own origin
@@ -193,20 +193,43 @@ def read_pins(path):
 
 
 class Report:
-    def __init__(self, out=sys.stdout):
+    def __init__(self, out=sys.stdout, pending=(), open_row=None):
         self.out = out
         self.failed = []
+        self.opened = []
+        self.pending = set(pending)
+        self.open_row = open_row
+        self.used = False
 
     def note(self, text):
         print(text, file=self.out)
 
-    def rule(self, name, ok, detail, differences=()):
+    def rule(self, name, ok, detail, differences=(), known=False, alone=False):
+        """Prints a rule. With an open row in the pending file, a miss whose faults are all the row's known
+        ones is open, not failed."""
         shown = ", ".join(differences[:SHOWN])
         if len(differences) > SHOWN:
             shown += f" and {len(differences) - SHOWN} more"
-        self.note(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}{'; ' + shown if shown else ''}")
-        if not ok:
+        listed = known and self.open_row in self.pending
+        self.used |= listed and not ok
+        verdict = "PASS" if ok else "OPEN" if listed and alone else "FAIL"
+        row = f" (pending row {self.open_row})" if verdict == "OPEN" else ""
+        self.note(f"{verdict}  {name}: {detail}{'; ' + shown if shown else ''}{row}")
+        if verdict == "FAIL":
             self.failed.append(name)
+        elif verdict == "OPEN":
+            self.opened.append(name)
+
+    def close(self, pending_path):
+        """Fails an open row that the pending file lacks, or under which nothing failed."""
+        if not self.open_row:
+            return
+        if self.open_row not in self.pending:
+            self.note(f"FAIL  pending: {self.open_row} is not in {pending_path}")
+            self.failed.append(self.open_row)
+        elif not self.used:
+            self.note(f"FAIL  pending: {self.open_row} is listed, but nothing fails under it")
+            self.failed.append(self.open_row)
 
 
 def compare(base, strip, report):
@@ -301,20 +324,23 @@ def compare(base, strip, report):
         detail += f" (supply shapes there are not held to it: {', '.join(sorted(supply_there))})"
     report.rule("strip stretch clear", not inside, detail, inside)
 
-    # keep-out square at the south-west corner, a sixth of the width
-    inside = []
+    # keep-out square at the south-west corner, a sixth of the width, clear of every pin shape on every layer
+    inside, shapes, supply_shapes = [], 0, 0
     for label, design in (("base", base), ("strip", strip)):
         x0, y0, x1, _ = design.die
         side = (x1 - x0) / 6
         for name, pin in design.pins.items():
-            powered = pin["use"] in SUPPLY_USES
-            for layer, (a, b, c, d) in pin["shapes"]:
-                if a < x0 + side and b < y0 + side and (not powered or LOW_LAYERS.match(layer)):
-                    inside.append(f"{name} in {label} on {layer}")
-                    break
+            found = [layer for layer, (a, b, c, d) in pin["shapes"]
+                     if a < x0 + side and b < y0 + side and c > x0 and d > y0]
+            if found:
+                shapes += len(found)
+                if pin["use"] in SUPPLY_USES:
+                    supply_shapes += sum(1 for layer in found if layer in SUPPLY_LAYERS)
+                inside.append(f"{name} in {label} on {' '.join(sorted(set(found)))} ({len(found)})")
     side = base.um((base.die[2] - base.die[0]) / 6)
     report.rule("keep-out clear", not inside,
-                f"no signal pin and no supply shape on M1 to M4 in the {side:.3f} um square of either outline", inside)
+                f"no pin shape, signal or supply, on any layer in the {side:.3f} um square of either outline, "
+                f"{shapes} shapes inside", inside, known=supply_shapes > 0, alone=supply_shapes == shapes)
 
     report.note(f"compared {len(common)} signal pins ({len(fixed)} west, east and south, {len(north)} north) "
                 f"and {len(supply)} supply pins by name ({', '.join(supply)})")
@@ -334,11 +360,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="DEF of the base outline")
     parser.add_argument("strip", help="DEF of the second outline")
+    parser.add_argument("--open-row", help="pending row under which supply pins in the keep-out are open")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    report = Report()
+    keys = set()
+    if args.open_row:
+        try:
+            with open(args.pending) as rows:
+                keys = {line.split()[0] for line in rows if line.strip()}
+        except FileNotFoundError:
+            pass
+    report = Report(pending=keys, open_row=args.open_row)
     compare(read_pins(args.base), read_pins(args.strip), report)
-    print(f"pin comparison: {'FAILED ' + ', '.join(report.failed) if report.failed else 'passed'}")
+    report.close(args.pending)
+    opens = f", open {', '.join(report.opened)} ({args.open_row})" if report.opened else ""
+    print(f"pin comparison: {'FAILED ' + ', '.join(report.failed) if report.failed else 'passed'}{opens}")
     return 1 if report.failed else 0
 
 

@@ -105,7 +105,7 @@ eco-bench-bad:
 	cp -R tests/fourstate $(ECO_BENCH_BAD)/src/tests/
 	patch -d $(ECO_BENCH_BAD)/src -p1 --forward --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
 	python3 eco/design_json.py design.json $(ECO_BENCH_BAD)/src > $(ECO_BENCH_BAD)/design.json
-	printf '%s\n' 'include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml"]' 'name = "dddc-bench-bad"' \
+	printf '%s\n' 'include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml", "signoff/modes.toml"]' 'name = "dddc-bench-bad"' \
 	  'design = "$(ECO_BENCH_BAD)/design.json"' '[vars]' 'variant = "base"' 'build = "$(BUILD)"' > $(ECO_BENCH_BAD)/bench.toml
 	! signoff run $(ECO_BENCH_BAD)/bench.toml -j 6 --out $(ECO_BENCH_BAD)/signoff --only design,bench > $(ECO_BENCH_BAD)/result.txt
 	grep -q "APB read of 4c: pslverr" $(ECO_BENCH_BAD)/signoff/bench/run.test=registers.log

@@ -1,7 +1,7 @@
-include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml", "signoff/outline_base_2.0.toml"]
+include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml", "signoff/modes_2.0.toml", "signoff/outline_base_2.0.toml"]
 name = "dddc-2.0-$variant"
-# release 2.0: the RTL of release 1.2, synthesized and laid out anew
-design = "build/eco12/design.json"
+# release 2.0: the RTL of release 1.2 with the read return mend, synthesized and laid out anew
+design = "build/v2/design.json"
 
 # A new layout of the same function: the pins, their order, the outline and the ports of this
 # outline's release 1.2 stay as the integration has them.

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/dddc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dddc_shift.sdc"]
-
 # ports that the specification's limits leave open: clocks, resets and test controls in both modes, the
 # functional pins while the chains shift, and the idle scan pins in functional mode
 [[timing.port]]

@@ -1,4 +1,4 @@
-include = ["signoff/dddc_strip.limits.toml", "signoff/dddc_common.toml", "signoff/outline_strip.toml"]
+include = ["signoff/dddc_strip.limits.toml", "signoff/dddc_common.toml", "signoff/modes.toml", "signoff/outline_strip.toml"]
 name = "dddc-1.0-$variant"
 # release 1.0: the frozen sources as they stand
 design = "design.json"

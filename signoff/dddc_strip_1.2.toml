@@ -1,4 +1,4 @@
-include = ["signoff/dddc_strip.limits.toml", "signoff/dddc_common.toml", "signoff/outline_strip.toml"]
+include = ["signoff/dddc_strip.limits.toml", "signoff/dddc_common.toml", "signoff/modes.toml", "signoff/outline_strip.toml"]
 name = "dddc-1.2-$variant"
 # release 1.2: the sources of 1.1 with the patches of eco/1.2/, copied by make eco12-sources
 design = "build/eco12/design.json"

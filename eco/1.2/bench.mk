@@ -11,7 +11,7 @@ eco12-bench-bad:
 	  patch -d $(ECO12_BENCH_BAD)/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	python3 eco/design_json.py design.json $(ECO12_BENCH_BAD)/src > $(ECO12_BENCH_BAD)/design.json
-	printf '%s\n' 'include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml"]' 'name = "dddc-bench12-bad"' \
+	printf '%s\n' 'include = ["signoff/dddc.limits.toml", "signoff/dddc_common.toml", "signoff/modes.toml"]' 'name = "dddc-bench12-bad"' \
 	  'design = "$(ECO12_BENCH_BAD)/design.json"' '[vars]' 'variant = "base"' 'build = "$(BUILD)"' > $(ECO12_BENCH_BAD)/bench.toml
 	! signoff run $(ECO12_BENCH_BAD)/bench.toml -j 4 --out $(ECO12_BENCH_BAD)/signoff --only design,bench > $(ECO12_BENCH_BAD)/result.txt
 	grep -q "register 0 reads dddc0002, expected dddc0003" $(ECO12_BENCH_BAD)/signoff/bench/run.test=registers.log

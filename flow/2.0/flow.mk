@@ -1,5 +1,15 @@
-# release 2.0: the RTL of release 1.2 synthesized and laid out anew in both outlines, with the pins of 1.2
+# release 2.0: the RTL of release 1.2 with the read return mend, synthesized and laid out anew in both
+# outlines, with the pins of 1.2
 SIGNOFF_RELEASE ?= 2.0
+
+V2_SOURCES = build/v2/src
+V2_DESIGN = build/v2/design.json
+V2_RTL_PATCH = eco/2.0/rtl.patch
+V2_BENCH_PATCH = eco/2.0/bench.patch
+V2_CONSTRAINTS_PATCH = eco/2.0/constraints.patch
+V2_FUNC_SDC = build/v2/constraints/dddc_func.sdc
+RELEASE_FUNC_SDC_2.0 = $(V2_FUNC_SDC)
+RELEASE_SDC_PATCH_2.0 = $(V2_CONSTRAINTS_PATCH)
 
 V2_SYNTH_DIR = $(BUILD)/2.0/synth
 V2_NETLIST = $(V2_SYNTH_DIR)/$(DESIGN).v
@@ -36,35 +46,35 @@ endif
 
 V2_STAGES = v2_synth v2_floorplan v2_place v2_cts v2_scan_hold v2_global_route v2_route v2_eco v2_final v2_gds
 
-v2_synth_files = $(RTL_FILES) $(ECO_RTL_PATCH) $(ECO12_RTL_PATCH) flow/cells/dddc_clock_gate.v $(FUNC_SDC) \
+v2_synth_files = $(RTL_FILES) $(ECO_RTL_PATCH) $(ECO12_RTL_PATCH) $(V2_RTL_PATCH) flow/cells/dddc_clock_gate.v $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH) \
   $(SYNTH_GATED_SCRIPT)
 v2_synth_settings = $(synth_settings) SYNTH_DONT_USE CLOCK_GATE CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCEPT run_gated_synthesis
 
 v2_floorplan_files = flow/read_design.tcl flow/2.0/floorplan.tcl flow/pins.tcl flow/2.0/pdn.tcl \
-  flow/2.0/scan_swap.tcl flow/checks.tcl $(FUNC_SDC)
+  flow/2.0/scan_swap.tcl flow/checks.tcl $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH)
 v2_floorplan_settings = $(layout_settings)
 
 v2_place_files = flow/read_design.tcl flow/2.0/place.tcl flow/scan_stitch.tcl flow/2.0/spares.tcl \
-  flow/2.0/spare_reach.tcl flow/checks.tcl $(FUNC_SDC) $(V2_SCAN_ORDER)
+  flow/2.0/spare_reach.tcl flow/checks.tcl $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH) $(V2_SCAN_ORDER)
 v2_place_settings = $(layout_settings) V2_SCAN_ORDER SPARE_PITCH_UM SPARE_REACH_UM
 
 v2_cts_files = flow/read_corners.tcl flow/2.0/cts.tcl flow/scan_reorder.tcl flow/checks.tcl \
-  $(FUNC_SDC) $(CLOCK_TREE_HOOK)
+  $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH) $(CLOCK_TREE_HOOK)
 v2_cts_settings = $(layout_settings) CLOCK_TREE_BUFFER CLOCK_GATE_TREE CLOCK_TREE_HOOK CTS_HOLD_MARGIN
 
 v2_scan_hold_files = flow/read_corners.tcl flow/2.0/scan_hold.tcl flow/checks.tcl $(SHIFT_SDC)
 v2_scan_hold_settings = $(layout_settings) SCAN_HOLD_MARGIN
 
-v2_global_route_files = flow/read_corners.tcl flow/2.0/global_route.tcl flow/checks.tcl $(FUNC_SDC)
+v2_global_route_files = flow/read_corners.tcl flow/2.0/global_route.tcl flow/checks.tcl $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH)
 v2_global_route_settings = $(layout_settings) GRT_HOLD_MARGIN
 
-v2_route_files = flow/read_corners.tcl flow/2.0/detail_route.tcl flow/checks.tcl $(FUNC_SDC) $(V2_ROUTE_REPAIR_HOOK)
+v2_route_files = flow/read_corners.tcl flow/2.0/detail_route.tcl flow/checks.tcl $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH) $(V2_ROUTE_REPAIR_HOOK)
 v2_route_settings = $(layout_settings) ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
 
-v2_eco_files = flow/2.0/eco.tcl flow/checks.tcl $(FUNC_SDC) $(ECO_REPAIR_HOOK)
+v2_eco_files = flow/2.0/eco.tcl flow/checks.tcl $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH) $(ECO_REPAIR_HOOK)
 v2_eco_settings = $(layout_settings) FAST_LIBS ECO_HOLD_MARGIN
 
-v2_final_files = flow/read_corners.tcl flow/2.0/final.tcl flow/2.0/vt_recover.tcl flow/2.0/spare_reach.tcl flow/checks.tcl $(FUNC_SDC)
+v2_final_files = flow/read_corners.tcl flow/2.0/final.tcl flow/2.0/vt_recover.tcl flow/2.0/spare_reach.tcl flow/checks.tcl $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH)
 v2_final_settings = $(layout_settings) SPARE_REACH_UM VT_RECOVERY_KEEP
 
 v2_gds_files = $(gds_files)

@@ -10,11 +10,35 @@ v2-route: $(V2_ROUTE).odb
 v2-eco: $(V2_ECO).odb
 v2-final: $(V2_FINAL).gds
 
-# the sources of 1.2, as make eco12-sources patches them, synthesized with clock gates on the enables
-$(V2_NETLIST): $(ECO12_DESIGN) $(call stamp,v2_synth) | $(v2_synth_files)
+# the sources of 1.2 with the patches of 2.0, as a copy with its own design description
+$(V2_DESIGN): $(ECO12_DESIGN) $(V2_RTL_PATCH) $(V2_BENCH_PATCH)
+	rm -rf $(V2_SOURCES)
+	mkdir -p $(V2_SOURCES)
+	cd $(ECO12_SOURCES) && tar cf - rtl tb tests | tar xf - -C $(abspath $(V2_SOURCES))
+	for patch in $(V2_RTL_PATCH) $(V2_BENCH_PATCH); do \
+	  test ! -s $$patch || patch -d $(V2_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/design_json.py design.json $(V2_SOURCES) > $@
+
+# the functional constraints of 2.0
+$(V2_FUNC_SDC): $(FUNC_SDC) $(V2_CONSTRAINTS_PATCH)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp $< $@
+	patch $@ --forward --no-backup-if-mismatch < $(V2_CONSTRAINTS_PATCH)
+
+.PHONY: v2-sources
+v2-sources: $(V2_DESIGN) $(V2_FUNC_SDC)
+
+# every stage of 2.0 reads the constraints of 2.0
+$(V2_NETLIST) $(V2_FLOORPLAN).odb $(V2_PLACE).odb $(V2_CTS).odb $(V2_SCAN_HOLD).odb $(V2_GLOBAL_ROUTE).odb \
+  $(V2_ROUTE).odb $(V2_ECO).odb $(V2_FINAL).def: FUNC_SDC = $(V2_FUNC_SDC)
+
+# the sources of 2.0 synthesized with clock gates on the enables
+$(V2_NETLIST): $(V2_DESIGN) $(call stamp,v2_synth) | $(v2_synth_files) $(V2_FUNC_SDC)
 	rm -rf $(V2_SNAPSHOT)
 	mkdir -p $(V2_SNAPSHOT)
-	cd $(ECO12_SOURCES) && tar cf - $(RTL_FILES) | tar xf - -C $(abspath $(V2_SNAPSHOT))
+	cd $(V2_SOURCES) && tar cf - $(RTL_FILES) | tar xf - -C $(abspath $(V2_SNAPSHOT))
 	$(call run_gated_synthesis,$(V2_SYNTH_DIR),$(V2_SYNTH_SOURCES))
 	python3 scripts/cell_counts.py $(V2_NETLIST) > $(V2_SYNTH_DIR)/cells_by_unit.tsv
 	cat $(V2_SYNTH_DIR)/cells_by_unit.tsv
@@ -82,4 +106,5 @@ v2-early: $(V2_PLACE).odb
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D build=$(BUILD) --early $(V2_PLACE).def
 
 v2-check: $(V2_PLACE).odb
-	python3 scripts/check_floorplan.py --def $(V2_PLACE).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS)
+	python3 scripts/check_floorplan.py --def $(V2_PLACE).def --variant $(VARIANT) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --flow flow/2.0

@@ -43,7 +43,7 @@ trial_saved_goal := $(.DEFAULT_GOAL)
 clock-tree-trial:
 	test -n "$(TRIAL)"
 	mkdir -p $(V2_RUN)/trials
-	IN=$(TRIAL_IN) TRIAL_GATE="$(TRIAL_GATE)" TRIAL_BUFFERS="$(TRIAL_BUFFERS)" TRIAL_MAX_SKEW=$(TRIAL_MAX_SKEW) \
+	FUNC_SDC=$(V2_FUNC_SDC) IN=$(TRIAL_IN) TRIAL_GATE="$(TRIAL_GATE)" TRIAL_BUFFERS="$(TRIAL_BUFFERS)" TRIAL_MAX_SKEW=$(TRIAL_MAX_SKEW) \
 	  TRIAL_OPTIONS="$(TRIAL_OPTIONS)" $(PNR) -threads $(TRIAL_THREADS) -no_init -no_splash -exit \
 	  -log $(V2_RUN)/trials/$(TRIAL).log tools/clock_tree_trial.tcl > /dev/null
 	grep -h 'CTS-0901\|^RESULT' $(V2_RUN)/trials/$(TRIAL).log

@@ -108,7 +108,7 @@ The two outlines keep these rules.
 * No west or east pin lies above y = 261.25 um in either outline, so the stretch of those edges
   that the second revision gives up carries no pins in the base outline either. The highest
   pins end at y = 259.024 um.
-* No pin lies in the keep-out.
+* No pin shape, signal or supply, lies in the keep-out on any layer.
 
 ``scripts/compare_pins.py`` checks every rule on the final layouts of the two outlines, and
 ``make pin-compare`` runs it. ``make signoff`` runs it with the sign-off of the second
@@ -122,11 +122,12 @@ The block has one supply, ``VDD`` and ``VSS``. M8 and M9 carry supply only. The 
 2.0 has followpin rails on M1 and M2, straps on M5 and M6 and a mesh on M7, M8 and M9. The M9 straps
 are 2 um wide, one of each rail every 10 um, placed under the bump columns so that every bump pad
 covers two straps of its rail; the M8 straps are 2 um wide, one of each rail every 10.8 um. The M9
-straps run the full height of the die and are the supply pins, at the north and south edges and along
-their length. The M8 straps stop at the core boundary, so no supply shape lies on the west or east
-edge. The abstract has its supply pins over the whole of every M8 and M9 strap, so the top can join
-the block anywhere along them. Releases 1.0 to 1.2 had 1.6 um M8 and M9 straps every 21.6 um with
-extra straps over the SRAM clusters; their abstracts stay under ``views/1.2/``.
+straps run the full height of the die, and the M8 straps stop at the core boundary, so no supply shape
+lies on the west or east edge. The supply pins of the abstract lie over the M8 and M9 straps of each
+rail along their whole length, so the top can join the block anywhere along them. Where a strap crosses
+the keep-out, its pin stops at the edge of the square, and no supply pin lies inside it.
+Releases 1.0 to 1.2 had 1.6 um M8 and M9 straps every 21.6 um with extra straps over the SRAM
+clusters; their abstracts stay under ``views/1.2/``.
 
 The IR analysis assumes flip-chip bumps over the block.
 
@@ -135,6 +136,8 @@ The IR analysis assumes flip-chip bumps over the block.
 * Each bump is a 16 um pad over the M9 straps. It feeds every M9 strap of its rail whose centre
   lies under the pad, or the nearest one where none does, at the pad's centre and 7 um north
   and south of it.
+* No feed point lies in the keep-out. A pad over it feeds only its points outside the square,
+  and a pad with none there feeds nothing.
 
 The bump map of each outline is derived from that outline, its die size and its M9 straps, by
 ``scripts/bump_sources.py``, and stands as ``power.sources`` in the outline's sign-off
@@ -331,8 +334,9 @@ delays are 0.
      - ``BUFx2_ASAP7_75t_L``, 5 fF
 
 "Left inside" is the period less the external delay and the setup uncertainty, before OCV.
-Clocks, resets and test controls are driven by ``BUFx2_ASAP7_75t_L`` too. The resets are bounded
-to one period of their own clock from the pin, without a hold check.
+Clocks, resets and test controls are driven by ``BUFx2_ASAP7_75t_L`` too. Both resets are bounded
+to one ``clk`` period (889 ps) from the pin, without a hold check, and ``presetn`` reaches
+``apb_pready`` and the interrupts within that period inside the block.
 
 The top must meet these budgets from its side. Its path to each input, from the launching clock
 edge at the block's mean register arrival, must take at most the external delay at setup and
@@ -350,8 +354,9 @@ Keep-out
 The square at the south-west corner, 36.67 um on a side (one sixth of the width), is reserved for
 the PHY's process, voltage and temperature monitor. The block has no cells, rows, pins or M1 to
 M4 shapes in it, and its abstract leaves M1 to M4 open there. The block's own wires on M5 and
-above, signal and supply, may cross it, and bump pads may lie over it. The monitor must
-therefore use M1 to M4 only inside the square.
+above, signal and supply, may cross it, and bump pads may lie over it, but the supply straps that
+cross it carry no pin shape and take no bump feed inside it. The monitor must therefore use M1 to
+M4 only inside the square.
 
 
 Release 1.1

@@ -21,7 +21,9 @@ within one ``clk`` period of delay.
 
 The codec is closed while the ``clk`` domain is in reset or clearing its tables, and open
 otherwise. ``STATUS.ready`` shows which. While it is closed, no port accepts a transfer,
-every valid, ready and credit output is low, and DFI and command inputs are ignored.
+every valid, ready and credit output is low, and command inputs are ignored. DFI read data
+are ignored until the last closed cycle. A line in that cycle arrives as the codec opens,
+with no read outstanding, so it is dropped and sets ``IRQ_STATUS`` bit 2.
 
 Ports
 =====
@@ -49,13 +51,13 @@ West edge, DFI
      - in
      - 576
      - clk
-     - ignored while closed
+     - ignored until the last closed cycle
      - 320 / 542
    * - ``dfi_rddata_valid``
      - in
      - 1
      - clk
-     - ignored while closed
+     - ignored until the last closed cycle
      - 320 / 542
    * - ``dfi_wrdata``
      - out
@@ -485,15 +487,18 @@ address, tag and data are taken from that cycle. The codec does not need ``fab_w
 to stay high until it is accepted. ``fab_wr_ready`` can fall in any cycle, and it is low
 in each of these cases:
 
-* while the codec is closed,
-* while a bank has fewer than four free demand slots,
-* in cycle c, when the writes accepted up to cycle c-2 that are still in the recent-write
-  set fill more than 14 of its 16 entries (the writes of cycles c-1 and c then still fit),
+* while the codec is closed and in the cycle in which it opens,
+* in cycle c, when a bank had fewer than four free demand slots in cycle c-1,
+* in cycle c, when the writes accepted up to cycle c-3 that are still in the recent-write
+  set in cycle c-1 fill more than 13 of its 16 entries (the writes of cycles c-2, c-1 and
+  c then still fit),
 * in cycle 9 of every line whose write-back is requested at its exit in cycle 8 (cycle 0
   being its DFI cycle), including one that is then dropped for want of a free corrected
   slot. The write-back stores in that cycle. A line that is not written back, because it
   is clean, uncorrectable, stale or has errors only at the marked or a saturated device,
   leaves ready high.
+
+It is high in all other cycles.
 
 A write accepted in cycle t is announced on ``cmd_wq`` in cycle t+3 at the earliest, with
 its own tag, address and a demand slot.
@@ -516,9 +521,10 @@ and subtracts one for every ``cmd_rd_valid``, and it never issues a read without
 credit. After the codec opens, it pulses ``cmd_rd_credit`` in 64 consecutive cycles. If
 ``STATUS.ready`` is first set in cycle o, the first pulse is in cycle o+2, which is 260
 cycles after ``rst_n`` rises in the testbench's ``reset_core`` run. The codec then returns
-one credit for every line that leaves, in the cycle after it leaves at the earliest. A
-demand line leaves at its fabric transfer and a scrub line at its exit edge, cycle 8 of
-the line. When more credits are owed than one, they are paid one per cycle.
+one credit for every line that leaves. A demand line leaves at its fabric transfer and a
+scrub line at its exit edge, cycle 8 of the line. Credits are paid one per cycle, each in
+the cycle after its line leaves or, while earlier ones are still owed, as soon as those
+are paid.
 
 Write issue
 -----------
@@ -532,7 +538,10 @@ Write announcement
 The codec announces every stored write on ``cmd_wq``: the slot, the line address, the tag
 and whether it is a corrected write. Demand writes carry the fabric tag. A corrected write
 carries the tag of the read that found the error. Announcements follow the order in which
-the slots were written, oldest first, demand and corrected alike. A write-back stored in
+the slots were written, oldest first, demand and corrected alike. While the ``cmd_wq``
+register is free (``cmd_wq_valid`` low, or taken in that cycle), it loads the oldest stored
+write not yet announced at the end of every cycle, one stored in that cycle included, and a
+cancelled slot at the head of the order takes one such cycle to skip. A write-back stored in
 cycle 9 of its line is therefore announced ahead of a fabric write accepted in cycle 7, which
 waits behind it and is stored in cycle 10. Once ``cmd_wq_valid`` is high, it stays high with
 the same content until the transfer, except for a reset. The scheduler may take it in the
@@ -544,11 +553,14 @@ Scrub requests
 ``cmd_scrub_valid`` offers a line address for a scrub read, and a transfer happens in a
 cycle with ``cmd_scrub_ready`` high. The scheduler then issues a read of that address with
 ``cmd_rd_scrub`` set, with the rank and bank index of the address. The codec may withdraw
-a request without a transfer, while a mark table write waits, when ``scrub_en`` is
-cleared, or in a reset. A withdrawn address is offered again, since the address advances
-only on a transfer. Addresses run from ``SCRUB_START`` to ``SCRUB_END``, both included, and
-then wrap. While ``scrub_en`` is clear the address is held at ``SCRUB_START``, so the walk
-starts there whenever ``scrub_en`` is set, and the settings should be changed only then.
+a request without a transfer when ``scrub_en`` is cleared, in a reset, or while a mark table
+write waits between the table's engine and the table, which can outlast ``MARK_CMD`` busy.
+A withdrawn address is offered again, since the address advances only on a transfer.
+Addresses run from ``SCRUB_START`` to ``SCRUB_END``, both included, and then wrap. An
+address at or above ``SCRUB_END`` is followed by ``SCRUB_START``, so with ``SCRUB_START``
+above ``SCRUB_END`` only ``SCRUB_START`` is offered. While ``scrub_en`` is clear the address
+is held at ``SCRUB_START``, so the walk starts there whenever ``scrub_en`` is set, and the
+settings should be changed only then.
 After a transfer in cycle h, ``cmd_scrub_valid`` is high again in cycle
 h + ``SCRUB_INTERVAL``, or in cycle h+1 for values 0 and 1. If ``scrub_en`` is first set
 in ``clk`` cycle a, the first request is in cycle a + ``SCRUB_INTERVAL`` - 1, or a+1 for
@@ -558,12 +570,15 @@ APB
 ---
 
 The APB3 slave answers with wait states on ``apb_pready``. An access normally completes in
-4 to 8 ``pclk`` cycles. Writes to ``MARK_INDEX``, ``MARK_DATA``, ``MARK_CMD``,
-``COUNT_INDEX`` and ``COUNT_CMD`` wait while the previous table command of the same table
-is busy, and a read of ``LOG_LO`` waits for its pop, so these can take longer.
+5 to 8 ``pclk`` cycles, counted from its setup cycle to the cycle with ``apb_pready`` high,
+both included. Writes to ``MARK_INDEX``, ``MARK_DATA``, ``MARK_CMD``, ``COUNT_INDEX`` and
+``COUNT_CMD`` wait while the previous table command of the same table is busy, and a read
+of ``LOG_LO`` waits for its pop, so these can take longer.
 ``apb_pslverr`` is set for an address that is not mapped, for one with bits 1:0 not zero,
-and for every access while the codec is closed. Writes to read-only registers are
-ignored without an error.
+and for every access while the codec is closed. An access that starts within three
+``pclk`` cycles after the opening can still end with ``apb_pslverr``, because the APB side
+sees the opening through a synchronizer. Writes to read-only registers are ignored without
+an error.
 
 
 Scheduler assumptions
@@ -648,7 +663,8 @@ resource. In it, t is the cycle in which a demand write is accepted on the fabri
        first, and each write takes the bank that the read does not use.
    * - write-back with no free corrected slot in the free bank
      - The write-back is dropped, counted in ``WB_DROP_COUNT`` and marked in the line's log
-       entry.
+       entry. With no ``cmd_wr`` in cycle 8, the write-back takes bank 0 if it has a free
+       corrected slot and bank 1 otherwise, and it is dropped only when neither has one.
    * - clean and corrected line at the output in the same cycle
      - The corrected line takes the output. The clean line leaves six cycles later with
        status clean, as a contended line. The order of lines on the fabric port is free.
@@ -684,8 +700,8 @@ and the fabric's port logic with its outstanding codec requests are reset with `
 together with the codec. After ``rst_n`` rises, the codec stays closed for the reset
 synchronizer (two ``clk`` edges, three if the release falls close to an edge) and the
 table walk (256 cycles). It opens and sets ``STATUS.ready`` 258 or 259 cycles after
-release, and every port stays closed for at least 257 cycles. ``fab_wr_ready`` can rise in
-the cycle after opening, and the credits follow as in section Read issue and credits.
+release, and every port stays closed for at least 257 cycles. ``fab_wr_ready`` rises in the
+cycle after opening, and the credits follow as in section Read issue and credits.
 
 ``presetn`` resets the APB side of the bridge and the interrupt outputs only. Registers
 keep their values, and traffic goes on.
@@ -698,7 +714,8 @@ keep their values, and traffic goes on.
      - ``rst_n`` asserted
      - ``presetn`` asserted
    * - DFI read data
-     - Ignored until the codec opens. Lines in flight are lost.
+     - Lines in flight are lost, and later lines are ignored until the last closed cycle. A
+       line in that cycle is dropped as the codec opens and sets ``IRQ_STATUS`` bit 2.
      - No effect.
    * - DFI write data
      - ``dfi_wrdata_en`` falls at once. Writes in the four-cycle path are lost.
@@ -731,8 +748,8 @@ keep their values, and traffic goes on.
      - ``apb_pready`` falls at once and the access is abandoned. If the ``clk`` side had
        taken it, it is performed once and its response discarded. It is never replayed.
    * - interrupts
-     - ``IRQ_STATUS`` clears, and the outputs fall within about three ``pclk`` periods.
-     - Outputs low from the next ``pclk`` edge until about three periods after release.
+     - ``IRQ_STATUS`` clears, and the outputs fall within four ``pclk`` periods.
+     - Outputs low from the next ``pclk`` edge until at most four periods after release.
 
 The first access after a reset is served normally: a read issued with the first credit,
 a fabric write in the first cycle of ``fab_wr_ready``, and an APB access in the first
@@ -872,7 +889,10 @@ Registers are 32 bits wide at word addresses, live in the ``clk`` domain and are
      - WO, RO
      - 0
      - write [0] = 1 writes ``MARK_DATA`` to entry ``MARK_INDEX``, write [1] = 1 reads
-       the entry into ``MARK_DATA``, read [0] busy
+       the entry into ``MARK_DATA``, read [0] busy. A write is busy until the table's
+       engine takes it, and every lookup sees it from then on, while it waits for a cycle
+       in which the table is not read to reach the table. A read is busy until
+       ``MARK_DATA`` holds the entry, which also needs a cycle without a lookup.
    * - 0x060
      - ``COUNT_INDEX``
      - RW
@@ -917,7 +937,8 @@ counts, demand and scrub alike, and ``CANCEL_COUNT`` counts each entry cancelled
 ``irq_ce`` is high while ``IRQ_STATUS`` bit 0 and ``irq_ce_en`` are both set, or bit 3 or bit 4
 is set together with ``irq_log_en``. ``irq_ue`` is high while bit 1 or bit 2 is set and
 ``irq_ue_en`` is set. Both are levels, registered in ``pclk`` after two synchronizer
-stages, and they stay high until software clears the status bits or the enable.
+stages, and they stay high until software clears the status bits or the enable. They follow
+``IRQ_STATUS`` and the enables within one ``clk`` cycle and four ``pclk`` periods.
 
 ``IRQ_STATUS`` bit 3 is set in every cycle in which ``LOG_COUNT`` is at or above a nonzero
 ``LOG_THRESHOLD``. A clear while that holds loses to the set of the same cycle, as for any
@@ -997,15 +1018,16 @@ Count entry
 Every codeword that locates an unmarked device, a check device included, gives an event
 for that device, demand and scrub lines alike. This holds in a line whose other codeword is
 uncorrectable too. Corrections of the marked device give no event. An event adds one to the device's count and one to the total.
-Events wait in a queue of eight. An event equal to one still waiting is merged with it and
-counted in ``EVENT_MERGE_COUNT``, so a device found in both codewords of a line adds one to
-its count. An event that finds the queue full is counted in ``EVENT_DROP_COUNT``.
+Events wait in a queue of eight. The event of codeword 0 enters ahead of that of codeword 1.
+An event equal to one still waiting is merged with it and counted in ``EVENT_MERGE_COUNT``,
+so a device found in both codewords of a line adds one to its count. An event that finds the queue full is counted in ``EVENT_DROP_COUNT``.
 
 When an event leaves a count at or above ``MARK_THRESHOLD``, the entry has no valid mark
 and ``auto_mark_en`` is set, the device is marked. Thresholds 0 and 1 therefore mark at the
 first event, and clearing ``auto_mark_en`` is the way to stop automatic marking. A count
 that goes from 6 to 7 adds its device to the first free place in the saturated list, if it
-is not listed already.
+is not listed already. The delay from an event's exit to the first lookup that sees the mark
+it causes is free.
 
 Error log entry
 ---------------

@@ -245,9 +245,14 @@ uses ``out``.
 ``fab_rd_ready`` drives the enable of ``out`` directly, since a ready sampled a cycle late
 would drop or repeat a line. A line that reaches ``out`` while ``out`` holds a line that
 is not taken is written into the read return buffer at its tracker index and joins a
-waiting list. Waiting lines leave in arrival order, in cycles without a fresh line. Lines
-leave in any order, and the tag names them. The tracker frees an entry when its line
-leaves, and the credit pulse follows in the next cycle at the earliest.
+waiting list. Waiting lines leave in arrival order, in cycles without a fresh line. The head
+of the list can leave from the cycle after it became the head. A line that joins an empty list
+is also loaded into a head register of 512 bits, the next line is read from the buffer in the
+cycle in which its predecessor leaves, and read data that do not leave in the next cycle are
+kept in the head register. A waiting line therefore leaves in every cycle in which ``out`` is
+free and no fresh line arrives. Lines leave in any order, and the tag names them. The tracker
+frees an entry when its line leaves, and the credit pulse follows in the next cycle at the
+earliest.
 
 
 Write paths
@@ -307,9 +312,9 @@ state of the cycle before. It is high only while all of the following hold.
 * The codec is open (out of reset and table clear).
 * Each bank has at least four free demand slots, which covers every write accepted but not
   yet stored and the one that can be accepted next.
-* The recent-write set, counting the writes accepted up to two cycles before, has at least
-  two free entries (rule 4 below). The writes of the cycle before and of this cycle then
-  still fit in its 16 entries.
+* The recent-write set, counting the writes accepted up to three cycles before, has at least
+  three free entries in the cycle before (rule 4 below). The writes of the two cycles before
+  and of this cycle then still fit in its 16 entries.
 * No write-back was requested in the cycle before. A write-back requested at a line's exit
   in cycle 8 stores in its cycle 9 and takes that cycle's store, so the write accepted
   two cycles earlier stays one cycle longer in the channel register and the one behind
@@ -343,7 +348,9 @@ Corrected write
 
 The bank is taken from the raw ``cmd_wr`` pins of cycle 8, because that read owns a bank
 in cycle 9. When the other bank has no free corrected slot, the write-back is dropped,
-counted in ``WB_DROP_COUNT`` and marked in the line's log entry.
+counted in ``WB_DROP_COUNT`` and marked in the line's log entry. With no ``cmd_wr`` in
+cycle 8, the write-back takes bank 0 if it has a free corrected slot and bank 1 otherwise,
+and it is dropped only when neither has one.
 
 Announcements
 -------------
@@ -381,8 +388,8 @@ for the testbench (plain overwrite, a read during a write returns the old word).
    * - read return
      - 2 x ``fakeram7_64x256``
      - 64 lines of 512 bits, addressed by tracker index
-     - one access per cycle, a line that finds ``out`` busy is written, a waiting line is
-       read in a cycle without a fresh line
+     - one access per cycle, a line that finds ``out`` busy is written, and the next
+       waiting line is read in the cycle in which its predecessor leaves
    * - mark table
      - ``fakeram7_256x32``
      - 256 entries, index ``cmd_rd_rank_bank``
@@ -631,21 +638,24 @@ Scan and clock gating
 =====================
 
 The design has full scan with ``SDFHx1`` flops, which have QN only, so chains invert. There
-are 32 chains of at most 750 flops. The ``clk`` flops are stitched by location after the
+are 32 chains of at most 770 flops. The ``clk`` flops are stitched by location after the
 first global placement into 31 chains of equal length, and the ``pclk`` flops have a chain
-of their own. The limit was 650 in the plan, for about 20,000 flops. The first synthesis
-counted 23,247 (run ``place-06``), which needs ``clk`` chains of 747. The 31 chains hold
-at most 23,250 ``clk`` flops, so about 100 more would need a new limit. Release 1.1 adds ten
-``clk`` flops by ECO, one at the end of each of the ten shortest ``clk`` chains, which then hold
-747 or 748. They stay off the ``pclk`` chain, whose ends are timed against ``pclk``. Release 1.2
-puts one spare scan flop into chain 21 by metal, which then holds 748. In ``shift`` mode
+of their own, whose ends are timed against ``pclk``. The 31 chains hold at most 23,870
+``clk`` flops. The ``clk`` chains are 763 or 764 flops long (``signoff-09``). In ``shift`` mode
 ``scan_en`` and ``test_mode`` are high and both clocks come from the tester at 100 MHz, so
-a full load takes 750 cycles (7.5 us).
+a full load takes 770 cycles (7.7 us).
 
-Clock gates are ``ICGx1`` cells behind ``dddc_clock_gate``, with ``scan_en`` as the test
-enable. They gate the hold stages, tracker entries, buffer registers and the register
-file. Registers that drive ports, the ``in`` register and the hazard queue's valid bits are
-never gated.
+Every clock gate is one SLVT ``ICGx5`` cell with ``scan_en`` as the test enable, so every
+gate is open while the chains shift. The RTL has 245 gates behind ``dddc_clock_gate``, on
+the syndrome, solver and hold stages, the ``corrected`` register, the tracker entries, the
+write buffer's registers and slot addresses, and the register file's settings. Synthesis
+adds gates on the register enables of four bits or more, 544 gates on 5,722 register bits
+(``signoff-09``). It leaves the input registers ungated, because their enable multiplexer
+holds their data after the clock. The layout resizes every gate to ``ICGx5`` before the
+clock tree is built, so that each gate drives its branch with fewer buffers below it. The
+valid, ready, enable, status, credit and interrupt outputs, the ``in`` register and the
+hazard queue's valid bits are never gated. The data registers of ``dfi_wrdata``,
+``fab_rd``, ``cmd_wq`` and ``apb_prdata`` are gated by synthesis.
 
 
 Floorplan
@@ -697,7 +707,8 @@ base outline leaves little room for growth after placement. Both routed outlines
 their targets, as measured in section Budgets. The outline is frozen at RTL freeze.
 
 The keep-out holds the PHY's process, voltage and temperature monitor. It has a placement
-blockage, a routing blockage on M1 to M4 and no pins, and no row reaches into it.
+blockage, a routing blockage on M1 to M4 and no pins, and no row reaches into it. Supply straps on
+M5 and above cross it, but their pin shapes stop at its edges, and no bump feeds the grid inside it.
 
 Second outline
 --------------
@@ -787,7 +798,7 @@ Regions
    * - Region
      - Content
    * - keep-out, x 0 to 36.67, y 0 to 36.67
-     - no cells, rows or pins, and no routing on M1 to M4
+     - no cells, rows or pin shapes of any signal or supply, and no routing on M1 to M4
    * - west column, x 0 to 27.5
      - DFI input register, first syndrome stage, encoder output register, above the
        keep-out
@@ -826,7 +837,9 @@ Power grid
 The grid has followpin rails on M1 and M2, straps on M5 and M6, and a mesh on M7, M8 and
 M9. Macro grids of M5 straps at 2.7 um pitch join each SRAM's M4 supply pins, with a 1 um
 halo that stays inside the rows' 2 um cut, so that the rails beside a macro keep their
-straps. M8 and M9 carry supply only.
+straps. M8 and M9 carry supply only. The M8 straps stop at the core boundary, so no supply
+shape lies on the west or east edge. The M9 straps run the full height of the die and are
+the supply pins, except where they cross the keep-out: the pins stop at its edge.
 
 .. list-table::
    :header-rows: 1
@@ -853,15 +866,13 @@ straps. M8 and M9 carry supply only.
      - 10.8
      - mesh
    * - M8
-     - 1.6
-     - 21.6
-     - mesh, with four more straps over the write buffer rows and four over the read
-       return column
+     - 2.0
+     - 10.8
+     - mesh
    * - M9
-     - 1.6
-     - 21.6
-     - mesh, with five more straps over the write buffer columns and one over the read
-       return column, fed by the bumps
+     - 2.0
+     - 10.0
+     - mesh under the bump columns, fed by the bumps
 
 .. list-table::
    :header-rows: 1
@@ -876,31 +887,24 @@ straps. M8 and M9 carry supply only.
      - 20 mW over 4 x 1,556 um2 = 3.2 W/mm2
    * - read return cluster
      - 10 mW over 2 x 1,556 um2 = 3.2 W/mm2
-   * - power at TT
-     - 112.9 mW in the base and 113.5 mW in the second outline on the activity of the
-       sustained workload run, 64.9 mW of it in the SRAMs (``release-1.0``,
-       ``release-1.0s``, estimate, since the macros have typical views only)
    * - feed
-     - 30 ``VDD`` and 30 ``VSS`` bumps in the base and 25 of each in the second outline
-       (the maps of ``release-1.0`` and ``release-1.0s``), each rail on a 50 um pitch, the
-       rails sharing columns and their rows alternating 25 um apart, each bump a 16 um pad
-       over the M9 straps
+     - 30 ``VDD`` and 30 ``VSS`` bumps in the base and 25 of each in the second outline,
+       each rail on a 50 um pitch, the rails sharing columns and their rows alternating
+       25 um apart, each bump a 16 um pad over the M9 straps
    * - limit
      - static drop within 3% of the supply on each rail
 
-With point feeds 50 um apart, the SRAM clusters would see about 5.6% of static drop
-(estimate), which is why each pad feeds every M9 strap of its rail under it, at the pad's
-centre and 7 um north and south of it, and the upper mesh is denser over the clusters. The
-bump map of each outline is derived from its die and its M9 straps, and is given in the
-integration notes, section Supply and bumps. The 3% covers the block's grid from the bump
-pads down, and the chip's drop above the bumps adds to it. The measured drop is given in
-section Budgets.
+The upper mesh is the same over the whole core, with no extra straps over the SRAM
+clusters. The M8 and M9 straps are 2 um wide, the widest that the kit's rules allow. Each
+rail's M9 straps have the other rail's midway between them and sit under the bump columns,
+so that each pad covers two straps of its rail, 2.5 and 7.5 um from its centre, and feeds
+them at its centre and 7 um north and south of it. The bump map of each outline is
+derived from its die and its M9 straps, and is given in the integration notes, section
+Supply and bumps. The 3% covers the block's grid from the bump pads down, and the chip's
+drop above the bumps adds to it. The measured power and drop are given in section Budgets.
 
-The second outline has the smaller margin. At a height of 261.25 um each rail's nearest bump
-row lies about 43 um from one edge, where the error log draws on ``VDD`` and the read
-return's south macro on ``VSS``. Two of the extra M9 strap sets in the built grid differ
-from the table (``route-05s``). The pair beside the read return clashes with the core
-straps and is not built, and the set over the write buffer keeps only its ``VSS`` straps.
+In the second outline each rail's nearest bump row lies about 43 um from one edge, where
+the error log draws on ``VDD`` and the read return's south macro on ``VSS``.
 
 
 Budgets
@@ -916,13 +920,13 @@ Budgets
    * - cells
      - about 50,000 placed, without fill, taps and decaps (estimate before the RTL), at
        most 100,000 at synthesis
-     - 83,256 cells and 23,247 flops at synthesis, 16.7% under the limit (``signoff-03``),
-       and 102,625 placed in the base and 104,529 in the second outline with the clock tree
-       and repair buffers (``release-1.0``, ``release-1.0s``)
+     - 75,540 cells at synthesis (``signoff-08``), and 93,693 placed in the base and 95,550
+       in the second outline with the clock tree and repair buffers (``signoff-08``,
+       ``signoff-08s``)
    * - SLVT share
      - at most 35% of cells, LVT for the rest
-     - 14.3% of the placed cells in the base and 14.1% in the second outline, about 21
-       points under the limit (``signoff-03``, ``signoff-03s``)
+     - 4.4% of the placed cells in the base and 4.7% in the second outline (``signoff-08``,
+       ``signoff-08s``)
    * - clean latency
      - 4 cycles, bound 4
      - 4, worst uncontended line in every testbench run that measures it
@@ -935,31 +939,34 @@ Budgets
        fabric), testbench run ``workload``
    * - setup
      - 889 ps less 27 ps uncertainty and 5% OCV, at SS 0.63 V 100 C
-     - worst slack +23.9 ps in the base and +19.9 ps in the second outline, functional
-       mode with extracted parasitics and propagated clocks (``release-1.0``,
-       ``release-1.0s``)
+     - worst slack +37.0 ps in the base and +30.8 ps in the second outline, functional
+       mode with extracted parasitics and propagated clocks (``signoff-08``,
+       ``signoff-08s``)
    * - hold
      - 8 ps uncertainty, at FF
-     - worst slack +6.8 ps in the base and +8.5 ps in the second outline, both modes
-       (``release-1.0``, ``release-1.0s``)
+     - worst slack +5.2 ps in the base and +8.5 ps in the second outline, both modes
+       (``signoff-08``, ``signoff-08s``)
    * - port delays
      - DFI 320 ps, fabric and command 400 ps, APB 4 ns
-     - in the constraints, met in both outlines (``release-1.0``, ``release-1.0s``)
+     - in the constraints, met in both outlines (``signoff-08``, ``signoff-08s``)
    * - utilization
-     - at most 50% base and 56% second outline, 49.9% and 52.6% routed (estimates,
-       section Floorplan)
-     - 49.0% in the base and 52.0% in the second outline over the core less the
-       keep-out, 1.0 and 4.0 points under the limits, and 48.0% and 50.8% over the whole
-       core as the sign-off counts it (``signoff-03``, ``signoff-03s``)
+     - at most 50% base and 56% second outline, estimated in section Floorplan
+     - 47.8% in the base and 50.6% in the second outline over the core less the
+       keep-out (``signoff-08``, ``signoff-08s``)
+   * - power at TT
+     - no limit, with the SRAM power of section Power grid
+     - 105.5 mW in the base and 105.7 mW in the second outline on the activity of the
+       sustained workload run, 64.9 mW of it in the SRAMs (``signoff-08``, ``signoff-08s``,
+       estimate, since the macros have typical views only)
    * - static IR drop
      - 3% per rail
-     - 2.07% on ``VDD`` and 2.55% on ``VSS`` in the base, 2.85% on both in the second
-       outline, 0.45 and 0.15 points under the limit at worst (``release-1.0``,
-       ``release-1.0s``, estimate, since the SRAM currents rest on typical views)
+     - 1.00% on ``VDD`` and 1.49% on ``VSS`` in the base, 1.49% on ``VDD`` and 1.04% on
+       ``VSS`` in the second outline (``signoff-08``, ``signoff-08s``, estimate, since the
+       SRAM currents rest on typical views)
    * - routing
      - signal on M1 to M7, supply only on M8 and M9
      - signal on M2 to M7 and clocks on M4 to M7, no overflow and no router marker in
-       either outline (``release-1.0``, ``release-1.0s``)
+       either outline (``signoff-08``, ``signoff-08s``)
 
 The workload run measures three rates over a steady window of 2,000 cycles.
 ``read_lines_per_kcycle`` counts lines delivered on the fabric read port,

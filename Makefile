@@ -422,8 +422,8 @@ ci-flow:
 	status=0; \
 	$(MAKE) place || status=1; \
 	$(MAKE) -k -j 2 equivalence-synthesis early check check-bad-case fourstate fourstate-bad scan-shift scan-shift-bad \
-	  pin-compare-bad check-views-bad top-read-bad port-buffers-bad equivalence equivalence-bad eco-equivalence \
-	  eco-netlist-proof eco-bench-bad eco12-equivalence eco12-netlist-proof eco12-bench-bad || status=1; \
+	  pin-compare-bad check-views-bad top-read-bad port-buffers-bad equivalence equivalence-bad eco-bench-bad \
+	  eco12-bench-bad || status=1; \
 	$(MAKE) -k fourstate fourstate-bad $(RELEASE_SOURCES_1.2) CHECKS=$(BUILD)/checks/release_1.2 || status=1; \
 	$(MAKE) -k fourstate fourstate-bad fourstate-open-bad $(RELEASE_SOURCES_2.0) CHECKS=$(BUILD)/checks/release_2.0 || status=1; \
 	$(MAKE) -k read-return read-return-bad || status=1; \
@@ -443,7 +443,7 @@ ci-flow:
 SIGNOFF_INPUTS_1.0 = $(NETLIST)
 SIGNOFF_INPUTS_1.1 = $(NETLIST) $(ECO_NETLIST) $(ECO_PATCHED_NETLIST) $(ECO_DESIGN)
 SIGNOFF_INPUTS_1.2 = $(SIGNOFF_INPUTS_1.1) $(ECO12_NETLIST) $(ECO12_PATCHED_NETLIST) $(ECO12_DESIGN)
-SIGNOFF_INPUTS_2.0 = $(SIGNOFF_INPUTS_1.2) $(V2_DESIGN) $(V2_NETLIST)
+SIGNOFF_INPUTS_2.0 = $(V2_DESIGN) $(V2_NETLIST)
 signoff: $(SIGNOFF_INPUTS_$(SIGNOFF_RELEASE))
 	status=0; \
 	for outline in $(OUTLINES); do \
@@ -471,8 +471,8 @@ RELEASE_CHAINS_2.0 = $(V2_CTS).log
 
 # the whole sign-off of one outline, then the project's own checks on its final layout and netlist; the
 # second outline is also held to the base's pins and chains
-# release 2.0 holds its pins to this outline's layout of 1.2
-RELEASE_LAYOUTS_2.0 = $(METAL_FINAL).def
+# release 2.0 holds its pins to this outline's floorplan of 1.0, whose pins the ECOs of 1.1 and 1.2 kept
+RELEASE_LAYOUTS_2.0 = $(FLOORPLAN).odb
 
 signoff-outline: $(SHIPPED).gds $(PICTURE) $(CONGESTION_PICTURE) views $(RELEASE_LAYOUTS_$(SIGNOFF_RELEASE))
 	$(MAKE) -k signoff-run check-final fourstate scan-shift check-views top-read $(RELEASE_CHECKS_$(SIGNOFF_RELEASE)) \

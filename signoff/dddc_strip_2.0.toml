@@ -4,11 +4,12 @@ name = "dddc-2.0-$variant"
 design = "build/v2/design.json"
 
 # A new layout of the same function: the pins, their order, the outline and the ports of this
-# outline's release 1.2 stay as the integration has them.
+# outline's releases 1.0 to 1.2 stay as the integration has them. The ECOs of 1.1 and 1.2 kept the pins
+# of the 1.0 floorplan, so that floorplan is the reference, and 2.0 builds no layout of 1.1 or 1.2.
 [frozen]
-start = "$build/strip/8_final.def"
+start = "$build/strip/2_floorplan.def"
 keep = ["pins", "pin_order", "outline", "ports"]
-reason = "release 2.0 keeps the pins, pin order, outline and ports of release 1.2 in this outline"
+reason = "release 2.0 keeps the pins, pin order, outline and ports of releases 1.0 to 1.2 in this outline"
 
 [files]
 synth = "$build/2.0/synth/dddc.v"

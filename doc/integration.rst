@@ -192,25 +192,25 @@ block's insertion delay below, which the clock tree of each outline sets.
      - Second revision
      - Run
    * - ``clk`` insertion delay at SS, mean over the registers (ps)
-     - 230.2
-     - 223.1
-     - signoff-08, signoff-08s
+     - 233.4
+     - 232.3
+     - signoff-09, signoff-09s
    * - ``clk`` insertion delay at FF, mean over the registers (ps)
-     - 153.9
-     - 148.5
-     - signoff-08, signoff-08s
+     - 155.8
+     - 154.5
+     - signoff-09, signoff-09s
    * - ``clk`` skew over the registers at SS (ps)
-     - 26.4
-     - 25.7
-     - signoff-08, signoff-08s
+     - 34.1
+     - 26.8
+     - signoff-09, signoff-09s
    * - ``clk`` skew at the port registers at SS (ps)
-     - 16.4
-     - 17.4
-     - signoff-08, signoff-08s
+     - 22.4
+     - 16.2
+     - signoff-09, signoff-09s
    * - ``pclk`` insertion delay at SS, mean over the registers (ps)
-     - 164.2
-     - 129.9
-     - signoff-08, signoff-08s
+     - 140.0
+     - 106.9
+     - signoff-09, signoff-09s
 
 These are the figures of release 2.0, whose tree is built from SLVT buffers behind clock gates that are
 all SLVT ``ICGx5`` cells. Those of releases 1.0 to
@@ -263,7 +263,7 @@ clock gates whose test enable is ``scan_en``.
      - Length
    * - 0 to 30
      - ``clk``
-     - 747 or 748 flops, 23,162 in all (release 1.1: 23,161; release 1.0: 746 or 747, 23,151)
+     - 763 or 764 flops, 23,668 in all (releases 1.0 to 1.2: 746 to 748 flops)
    * - 31
      - ``pclk``
      - 92 flops
@@ -395,9 +395,17 @@ gives the method and figures.
 Release 2.0
 ===========
 
-Release 2.0 is a new layout of the RTL of release 1.2 in both outlines. The function, the ports, the
-pins and their order, the outline and the bump rule are those of 1.2 in each outline. Synthesis puts
-clock gates on the enables of register banks of four bits or more (509 gates on 5,210 register bits,
+Release 2.0 is a new layout in both outlines of the RTL of release 1.2 with one mend. In releases
+1.0 to 1.2 a waiting line of the read return buffer left only when two cycles in a row brought no fresh
+line, so under steady traffic waiting lines could stay in the buffer, and their credits unpaid, for as
+long as the traffic lasted. In 2.0 a waiting line leaves in every cycle in which ``out`` is free and no
+fresh line arrives, as section Meeting requests of the interface specification states; the buffer's
+head line waits in a register of 512 bits. ``ID`` stays 0xDDDC0003. The ports, the pins and their
+order, the outline and the bump rule are those of 1.2 in each outline. Two faults of the hand-off of
+1.0 to 1.2 are mended as well: their constraints bounded ``presetn`` to 10 ns, not to one ``clk``
+period (section Port budgets), and their grid and abstract had supply pins inside the keep-out, with
+bump feed points there (sections Supply and bumps, Keep-out). Synthesis puts
+clock gates on the enables of register banks of four bits or more (544 gates on 5,722 register bits,
 beside the design's own 245 gates), except the input registers, whose enable multiplexer holds their
 data for hold. The gates open during scan shift as the design's own do. Every clock gate is resized to
 one SLVT ``ICGx5`` cell before the clock tree, which is built from SLVT buffers; both shorten the
@@ -456,7 +464,7 @@ Results
 =======
 
 Each figure comes from the run named in its row. The figures are those of release 2.0, from
-``signoff-08`` and ``signoff-08s``; those of releases 1.0 to 1.2 are in their run records and the
+``signoff-09`` and ``signoff-09s``; those of releases 1.0 to 1.2 are in their run records and the
 README. Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted parasitics,
 propagated clocks and 5% OCV. Power and IR drop are at TT on the activity of the sustained workload.
 
@@ -471,54 +479,58 @@ propagated clocks and 5% OCV. Power and IR drop are at TT on the activity of the
    * - sign-off verdict
      - SIGNOFF PASS (30 passed)
      - SIGNOFF PASS (30 passed)
-     - signoff-08, signoff-08s
+     - signoff-09, signoff-09s
    * - worst setup slack, functional mode at SS (ps)
-     - +37.0
-     - +30.8
-     - signoff-08, signoff-08s
+     - +29.6
+     - +33.0
+     - signoff-09, signoff-09s
    * - worst hold slack at FF, both modes (ps)
-     - +5.2
-     - +8.5
-     - signoff-08, signoff-08s
+     - +9.1
+     - +9.1
+     - signoff-09, signoff-09s
+   * - slack of the ``presetn`` bound at SS, to ``apb_pready`` (ps)
+     - +810
+     - +810
+     - signoff-09, signoff-09s
    * - static IR drop on ``VDD`` and ``VSS``, at most 3% each (%)
      - 1.00 and 1.49
-     - 1.49 and 1.04
-     - signoff-08, signoff-08s
+     - 1.52 and 1.04
+     - signoff-09, signoff-09s
    * - power, of it in the SRAM macros (mW, estimate)
-     - 105.5 and 64.9
-     - 105.7 and 64.9
-     - signoff-08, signoff-08s
+     - 105.8 and 64.9
+     - 105.8 and 64.9
+     - signoff-09, signoff-09s
    * - utilization, cells, taps and macros over the core less the keep-out, 50% base, at
        most 56% second revision, spares counted (%)
-     - 47.8
-     - 50.6
-     - floorplan check in the make signoff of signoff-08
+     - 48.7
+     - 51.4
+     - floorplan check in the make signoff of signoff-09
    * - placed cells, with the tree, repair buffers and spares (at most 100,000 at synthesis)
-     - 93,693
-     - 95,550
-     - signoff-08, signoff-08s
-   * - equivalence of the routed netlist with the RTL of 1.2 and with its synthesis
+     - 96,661
+     - 97,271
+     - signoff-09, signoff-09s
+   * - equivalence of the routed netlist with the RTL of 2.0 and with its synthesis
      - sign-off rtl and equiv checks passed; the synthesized netlist proved equal to the RTL
      - sign-off rtl and equiv checks passed
-     - signoff-08, signoff-08s
+     - signoff-09, signoff-09s
    * - equivalence with the base's routed netlist, register by register with ``scan_en`` low
      - reference
      - equal
-     - make signoff of signoff-08s
+     - make signoff of signoff-09s
    * - scan chains the same as the base's
      - reference
      - the base's, flop for flop (make v2-chain-order)
-     - make signoff of signoff-08s
+     - make signoff of signoff-09s
    * - pin comparison with the base, and with 1.2 in the same outline
-     - reference; 1.2's pins, order, outline and ports unchanged
+     - reference; the pins, order, outline and ports of 1.0 to 1.2 unchanged
      - passes: 2,570 signal pins, 2,421 unchanged and 149 north pins 13.75 um lower; 1.2's
        unchanged
-     - make signoff and the frozen check of signoff-08, signoff-08s
+     - make signoff and the frozen check of signoff-09, signoff-09s
    * - boundary slack from the Liberty views against flat timing of a small top level,
        tolerance 10 ps
      - passes
      - passes
-     - make top-read in the make signoff of signoff-08, signoff-08s
+     - make top-read in the make signoff of signoff-09, signoff-09s
 
 
 Known limits

@@ -920,13 +920,13 @@ Budgets
    * - cells
      - about 50,000 placed, without fill, taps and decaps (estimate before the RTL), at
        most 100,000 at synthesis
-     - 75,540 cells at synthesis (``signoff-08``), and 93,693 placed in the base and 95,550
-       in the second outline with the clock tree and repair buffers (``signoff-08``,
-       ``signoff-08s``)
+     - 77,988 cells at synthesis (``signoff-09``), and 96,661 placed in the base and 97,271
+       in the second outline with the clock tree and repair buffers (``signoff-09``,
+       ``signoff-09s``)
    * - SLVT share
      - at most 35% of cells, LVT for the rest
-     - 4.4% of the placed cells in the base and 4.7% in the second outline (``signoff-08``,
-       ``signoff-08s``)
+     - 3.0% of the placed cells in the base and 4.2% in the second outline (``signoff-09``,
+       ``signoff-09s``)
    * - clean latency
      - 4 cycles, bound 4
      - 4, worst uncontended line in every testbench run that measures it
@@ -939,34 +939,33 @@ Budgets
        fabric), testbench run ``workload``
    * - setup
      - 889 ps less 27 ps uncertainty and 5% OCV, at SS 0.63 V 100 C
-     - worst slack +37.0 ps in the base and +30.8 ps in the second outline, functional
-       mode with extracted parasitics and propagated clocks (``signoff-08``,
-       ``signoff-08s``)
+     - worst slack +29.6 ps in the base and +33.0 ps in the second outline, functional
+       mode with extracted parasitics and propagated clocks (``signoff-09``,
+       ``signoff-09s``)
    * - hold
      - 8 ps uncertainty, at FF
-     - worst slack +5.2 ps in the base and +8.5 ps in the second outline, both modes
-       (``signoff-08``, ``signoff-08s``)
+     - worst slack +9.1 ps in both outlines, both modes (``signoff-09``, ``signoff-09s``)
    * - port delays
      - DFI 320 ps, fabric and command 400 ps, APB 4 ns
-     - in the constraints, met in both outlines (``signoff-08``, ``signoff-08s``)
+     - in the constraints, met in both outlines (``signoff-09``, ``signoff-09s``)
    * - utilization
      - at most 50% base and 56% second outline, estimated in section Floorplan
-     - 47.8% in the base and 50.6% in the second outline over the core less the
-       keep-out (``signoff-08``, ``signoff-08s``)
+     - 48.7% in the base and 51.4% in the second outline over the core less the
+       keep-out (``signoff-09``, ``signoff-09s``)
    * - power at TT
      - no limit, with the SRAM power of section Power grid
-     - 105.5 mW in the base and 105.7 mW in the second outline on the activity of the
-       sustained workload run, 64.9 mW of it in the SRAMs (``signoff-08``, ``signoff-08s``,
+     - 105.8 mW in each outline on the activity of the
+       sustained workload run, 64.9 mW of it in the SRAMs (``signoff-09``, ``signoff-09s``,
        estimate, since the macros have typical views only)
    * - static IR drop
      - 3% per rail
-     - 1.00% on ``VDD`` and 1.49% on ``VSS`` in the base, 1.49% on ``VDD`` and 1.04% on
-       ``VSS`` in the second outline (``signoff-08``, ``signoff-08s``, estimate, since the
+     - 1.00% on ``VDD`` and 1.49% on ``VSS`` in the base, 1.52% on ``VDD`` and 1.04% on
+       ``VSS`` in the second outline (``signoff-09``, ``signoff-09s``, estimate, since the
        SRAM currents rest on typical views)
    * - routing
      - signal on M1 to M7, supply only on M8 and M9
      - signal on M2 to M7 and clocks on M4 to M7, no overflow and no router marker in
-       either outline (``signoff-08``, ``signoff-08s``)
+       either outline (``signoff-09``, ``signoff-09s``)
 
 The workload run measures three rates over a steady window of 2,000 cycles.
 ``read_lines_per_kcycle`` counts lines delivered on the fabric read port,

@@ -69,6 +69,13 @@ v2-b2         base      routed     +29.6      0           +8.7      0          0
 v2-b2s        strip     routed     +29.2      0           +9.1      0          0          not read
 signoff-08    base      signed     +37.0      0           +5.2      0          0          27,578
 signoff-08s   strip     signed     +30.8      0           +8.5      0          0          27,722
+v2-c1         base      routed     +29.1      0           +9.4      0          0          not read
+v2-c1s        strip     routed     +29.6      0           +9.4      0          0          not read
+part-c1       base      timing     +29.6      0           +9.1      not read   not read   28,082
+v2-c2         base      routed     +29.1      0           +9.4      0          0          not read
+v2-c2s        strip     routed     +29.6      0           +9.4      0          0          not read
+signoff-09    base      signed     +29.6      0           +9.1      0          0          28,082
+signoff-09s   strip     signed     +33.0      0           +9.1      0          0          28,129
 ============  ========  =========  =========  ==========  ========  =========  =========  ======================
 
 From ``place-07`` on the outline is 220 um by 275 um. The routed rows give the sign-off's worst slack
@@ -100,7 +107,13 @@ their final stage (``v2-02-clock-gates.rst``). ``signoff-07`` and ``signoff-07s`
 of the first of these, and ``whole-1.2`` that of release 1.2 run again from ``make signoff
 SIGNOFF_RELEASE=1.2``, with the figures of its record; ``whole-1.2s`` did not finish
 (``signoff-07-whole.rst``). ``signoff-08`` and ``signoff-08s`` are the whole sign-off with both changes
-(``signoff-08-whole.rst``). The area of a signed row is the sign-off's cell area plus the macros'.
+(``signoff-08-whole.rst``). ``v2-c1`` and ``v2-c1s`` are working builds of the 2.0 sources with the read
+return mend and the ``presetn`` bound, with the flow's figures of their final stage, and ``part-c1`` is the
+sign-off's layout and timing groups alone on ``v2-c1`` (placement, structure, frozen, macros, electrical,
+parasitics, slack, clocks, constrained, exceptions, sdc: all passed). ``v2-c2`` and ``v2-c2s`` add the
+supply pins cut back at the keep-out, with the flow figures and cell area of ``v2-c1``, and ``signoff-09`` and
+``signoff-09s`` are their whole sign-off (``signoff-09-whole.rst``). The area of a signed row is the
+sign-off's cell area plus the macros'.
 
 ``place-05`` is the landing check's own run, after the grid halo of the SRAMs was narrowed to 1 um so
 that the rails beside the write buffer keep their straps. ``place-06`` is the first run whose synthesis
@@ -142,6 +155,10 @@ Records
 - ``v2-02-clock-gates.rst``: the clock gates resized to one strong SLVT cell before the tree, judged
   by trials of the tree builder on one placement, which met the insertion delay, and the Vt recovery
   after route.
+- ``v2-03-read-return.rst``: the read return fault of releases 1.0 to 1.2, its cause, the mend of 2.0
+  and the port-level cases that fail on 1.2 and pass on 2.0 (``rr-01``, ``rr-01b``).
+- ``signoff-09-whole.rst``: the whole sign-off of 2.0 with the read return mend, the ``presetn`` bound
+  and no supply pin in the keep-out, in both outlines, against ``signoff-08``.
 - ``signoff-08-whole.rst``: the whole sign-off of 2.0 with the resized clock gates and the Vt recovery
   in both outlines against 1.2, figure by figure.
 - ``signoff-07-whole.rst``: the whole sign-off of 2.0 with the resized clock gates in both outlines,

@@ -119,35 +119,35 @@ dddc-2.0-base,bench_cycles,5476
 dddc-2.0-base,bench_fabric_write_lines_per_kcycle,763
 dddc-2.0-base,bench_read_lines_per_kcycle,1000
 dddc-2.0-base,bench_write_lines_per_kcycle,1000
-dddc-2.0-base,cell_area_um2,16124.5
+dddc-2.0-base,cell_area_um2,16628.7
 dddc-2.0-base,core_area_um2,59403.9
 dddc-2.0-base,die_area_um2,60500
-dddc-2.0-base,excepted_endpoints,3366
+dddc-2.0-base,excepted_endpoints,3365
 dddc-2.0-base,exceptions,21
-dddc-2.0-base,hold_slack_ns,0.005229
-dddc-2.0-base,max_delays_ns,10.889
+dddc-2.0-base,hold_slack_ns,0.009126
+dddc-2.0-base,max_delays_ns,15.778
 dddc-2.0-base,period_ns,0.889
-dddc-2.0-base,power_mw,105.496
-dddc-2.0-base,setup_slack_ns,0.036987
-dddc-2.0-base,synth_cells,75540
-dddc-2.0-base,timed_endpoints,100772
-dddc-2.0-base,wire_length_um,1.1306e+06
+dddc-2.0-base,power_mw,105.777
+dddc-2.0-base,setup_slack_ns,0.029554
+dddc-2.0-base,synth_cells,77988
+dddc-2.0-base,timed_endpoints,102865
+dddc-2.0-base,wire_length_um,1.16162e+06
 dddc-2.0-strip,bench_clean_latency_cycles,4
 dddc-2.0-strip,bench_corrected_latency_cycles,10
 dddc-2.0-strip,bench_cycles,5476
 dddc-2.0-strip,bench_fabric_write_lines_per_kcycle,763
 dddc-2.0-strip,bench_read_lines_per_kcycle,1000
 dddc-2.0-strip,bench_write_lines_per_kcycle,1000
-dddc-2.0-strip,cell_area_um2,16268.7
+dddc-2.0-strip,cell_area_um2,16675.4
 dddc-2.0-strip,core_area_um2,56404.3
 dddc-2.0-strip,die_area_um2,57475
-dddc-2.0-strip,excepted_endpoints,3366
+dddc-2.0-strip,excepted_endpoints,3365
 dddc-2.0-strip,exceptions,21
-dddc-2.0-strip,hold_slack_ns,0.008531
-dddc-2.0-strip,max_delays_ns,10.889
+dddc-2.0-strip,hold_slack_ns,0.00913
+dddc-2.0-strip,max_delays_ns,15.778
 dddc-2.0-strip,period_ns,0.889
-dddc-2.0-strip,power_mw,105.68
-dddc-2.0-strip,setup_slack_ns,0.030753
-dddc-2.0-strip,synth_cells,75540
-dddc-2.0-strip,timed_endpoints,100772
-dddc-2.0-strip,wire_length_um,1.08952e+06
+dddc-2.0-strip,power_mw,105.759
+dddc-2.0-strip,setup_slack_ns,0.032987
+dddc-2.0-strip,synth_cells,77988
+dddc-2.0-strip,timed_endpoints,102865
+dddc-2.0-strip,wire_length_um,1.14144e+06

@@ -426,7 +426,7 @@ ci-flow:
 	  eco12-bench-bad || status=1; \
 	$(MAKE) -k fourstate fourstate-bad $(RELEASE_SOURCES_1.2) CHECKS=$(BUILD)/checks/release_1.2 || status=1; \
 	$(MAKE) -k fourstate fourstate-bad fourstate-open-bad $(RELEASE_SOURCES_2.0) CHECKS=$(BUILD)/checks/release_2.0 || status=1; \
-	$(MAKE) -k read-return read-return-bad || status=1; \
+	$(MAKE) -k read-return read-return-bad mark-cmd mark-cmd-bad || status=1; \
 	$(MAKE) floorplan VARIANT=strip || status=1; \
 	$(MAKE) pin-compare PIN_BASE=$(BUILD)/base/2_floorplan.def PIN_STRIP=$(BUILD)/strip/2_floorplan.def PIN_RELEASE=1.0 \
 	  || status=1; \
@@ -550,6 +550,7 @@ clean:
 
 include tests/checks.mk
 include tests/read_return/rules.mk
+include tests/mark_cmd/rules.mk
 include eco/rules.mk
 include eco/1.2/rules.mk
 include flow/2.0/rules.mk

@@ -157,6 +157,9 @@ Records
   after route.
 - ``v2-03-read-return.rst``: the read return fault of releases 1.0 to 1.2, its cause, the mend of 2.0
   and the port-level cases that fail on 1.2 and pass on 2.0 (``rr-01``, ``rr-01b``).
+- ``v2-04-mark-command.rst``: the one-line fault of the register block that drops a waiting
+  ``MARK_CMD`` when the table's engine is busy, which passed every test of CI, and the port-level
+  cases that pass on 2.0 and fail with it (``mc-01`` to ``mc-06``); no RTL changed.
 - ``signoff-09-whole.rst``: the whole sign-off of 2.0 with the read return mend, the ``presetn`` bound
   and no supply pin in the keep-out, in both outlines, against ``signoff-08``.
 - ``signoff-08-whole.rst``: the whole sign-off of 2.0 with the resized clock gates and the Vt recovery

@@ -23,10 +23,10 @@ SRAM macros, and it ships in a base outline and in a second outline with the nor
 Each release's record is in `runs/`: `release-1.0.rst`, `release-1.1.rst` and `release-1.2.rst`, with
 the whole sign-off records and the ECO records `eco-01-log-threshold.rst` and `eco-02-metal-only.rst`.
 Release 2.0 has the baseline `power-01.rst`, the implementation records `v2-01-implementation.rst`,
-`v2-02-clock-gates.rst` and `v2-03-read-return.rst`, and the whole sign-off records
-`signoff-06-whole.rst` to `signoff-09-whole.rst`. The commits are given in full because a tag may not
-travel with a copy of the repository. `make signoff` signs off 2.0; `SIGNOFF_RELEASE=1.0`, `1.1` or `1.2`
-signs off an earlier release with its own configurations.
+`v2-02-clock-gates.rst` and `v2-03-read-return.rst`, the test record `v2-04-mark-command.rst`, and the
+whole sign-off records `signoff-06-whole.rst` to `signoff-09-whole.rst`. The commits are given in full
+because a tag may not travel with a copy of the repository. `make signoff` signs off 2.0;
+`SIGNOFF_RELEASE=1.0`, `1.1` or `1.2` signs off an earlier release with its own configurations.
 
 Releases 1.0 to 1.2 carry three faults that 2.0 mends. A waiting line of the read return buffer leaves
 only when two cycles in a row bring no fresh line, so under steady traffic waiting lines and their
@@ -37,7 +37,8 @@ maps feed points, inside the keep-out (`signoff/pending`, row `release_1.x_keepo
 ## Status
 
 The figures below come from `signoff-09` and `signoff-09s`, `make signoff` on a clean clone of commit
-0e56dff5386d8fb670fe6fe26dfc1c7109784475; later commits change documents and records only.
+0e56dff5386d8fb670fe6fe26dfc1c7109784475; later commits add tests, documents and records, and change
+no RTL, constraint or layout script.
 
 Release 2.0 is a new layout in both outlines of the RTL of 1.2 with the read return mend
 (`eco/2.0/rtl.patch`; `ID` stays 0xDDDC0003), with the pins, pin order, outline and ports of 1.2 in
@@ -49,15 +50,23 @@ setup slack stays; the grid has M8 and M9 straps under the bump columns, whose p
 keep-out. The testbench, the bench patches and the bench's code vectors are locked and unchanged; the
 new tests are files and patches of their own.
 
-- Closed in this work: the read return order (a waiting line leaves in every cycle in which `out` is
-  free and no fresh line arrives; `make read-return` passes five cases on 2.0, and each fails on 1.2,
-  `runs/v2-03-read-return.rst`); `presetn` bounded to 889 ps like `rst_n`, met in both outlines; no pin
-  shape in the keep-out, with the views check, the pin comparison and the floorplan check failing on
-  any, and the bump map and IR analysis feeding no point there; the floorplan check reads the routing
-  layers of the flow of the release it checks; the four-state check runs from the release of `rst_n`
-  and holds the valid, ready, enable and credit outputs low while the codec is closed. Each new check
-  has a bad case in CI. Both outlines are laid out again from one netlist: SIGNOFF PASS in
-  `signoff-09` and `signoff-09s`, and every project check of `make signoff` passed.
+- Closed in this work: a test for the one-line fault of the register block that clears a waiting
+  `MARK_CMD` when the table's engine does not take it, which the locked testbench passes. No RTL was
+  changed. The port-level bench `tests/mark_cmd` gives `MARK_CMD` writes and reads while error events
+  keep the engine at work and while a read in every cycle holds buffered writes from the table. `make
+  mark-cmd` passes both cases on 2.0, and `make mark-cmd-bad` requires both to fail on a copy of the
+  register block with the fault (17 of 32 entry reads wrong and 1,024 lines decoded without their
+  mark; the read command not held under the lookups); both run in CI (`runs/v2-04-mark-command.rst`).
+- Closed in the work before, at the commit of the figures: the read return order (a waiting line leaves
+  in every cycle in which `out` is free and no fresh line arrives; `make read-return` passes five cases
+  on 2.0, and each fails on 1.2, `runs/v2-03-read-return.rst`); `presetn` bounded to 889 ps like
+  `rst_n`, met in both outlines; no pin shape in the keep-out, with the views check, the pin comparison
+  and the floorplan check failing on any, and the bump map and IR analysis feeding no point there; the
+  floorplan check reads the routing layers of the flow of the release it checks; the four-state check
+  runs from the release of `rst_n` and holds the valid, ready, enable and credit outputs low while the
+  codec is closed. Each new check has a bad case in CI. Both outlines are laid out again from one
+  netlist: SIGNOFF PASS in `signoff-09` and `signoff-09s`, and every project check of `make signoff`
+  passed.
 - The ECO scripts of 1.1 (`eco/patch.py`, `flow/functional_eco.tcl`) and 1.2 (`eco/1.2/`,
   `flow/metal_*.tcl`, `scripts/splice_routes.py`) are outside the build of 2.0 and outside CI: 2.0
   holds its pins to the 1.0 floorplan of each outline, which those ECOs kept. They ran at the commits
@@ -83,6 +92,10 @@ Known weaknesses:
   the views may see them tighter than the constraints do.
 - The read return bench uses clean and correctable lines only: no uncorrectable lines, marked devices,
   fabric writes or scrub, and its random runs have low coverage minimums.
+- The mark command bench keeps automatic marks and the manager's updates off the entries that it
+  writes, so their meeting with an APB write of the same entry is not checked there; it gives no
+  `COUNT_CMD` (the locked testbench fails on the same fault on the count command's line, `mc-06` in
+  `runs/v2-04-mark-command.rst`), and no other one-line fault of the register block was tried.
 - The four-state bench ends its closed window when `fab_wr_ready` rises, since the opening is not seen
   at the pins, so the opening cycle is checked as closed; the time while `rst_n` is low and a reset in
   mid-run are not checked.
@@ -151,8 +164,8 @@ lock,design,bench,mutants,coverage`, on the frozen sources with the patches of `
 `eco/2.0/`), the flows of 1.0 and 2.0 through placement with their own stops, the equivalence proofs of
 the synthesized netlists of 1.0 and 2.0 against their RTL, the early sign-off, the floorplan and scan
 check, the four-state checks of the sources of 1.1, 1.2 and 2.0, the scan shift check, the read return
-cases on 2.0 and 1.2, the pin comparison, the bench of each ECO on the RTL before it, which must fail,
-and the bad cases of the project's checks.
+cases on 2.0 and 1.2, the mark command cases on 2.0 and on a copy with a fault, the pin comparison, the
+bench of each ECO on the RTL before it, which must fail, and the bad cases of the project's checks.
 
 | target | does |
 |---|---|
@@ -166,6 +179,7 @@ and the bad cases of the project's checks.
 | `make views`, `make views-commit` | the hand-off views of an outline (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC), and the copy of its LEF and Liberty into `views/`, which the sign-off's `rebuilt` check holds |
 | `make picture`, `make fourstate`, `make scan-shift`, `make model` | the layout picture, the four-state and scan shift checks (with `-bad` targets), the Murphi models (outside CI; Debian package rumur) |
 | `make read-return`, `make read-return-bad` | the read return order on the sources of 2.0, and on those of 1.2, where each case must fail |
+| `make mark-cmd`, `make mark-cmd-bad` | the mark table commands while the table's engine is at work, on the sources of 2.0, and on a copy of their register block that drops a waiting `MARK_CMD`, where each case must fail |
 
 `build/` is best a link to a scratch folder; nothing under it is committed. A stage reruns when the
 content of its inputs or settings changes, not their dates (`scripts/stamp.py`).
@@ -185,7 +199,7 @@ content of its inputs or settings changes, not their dates (`scripts/stamp.py`).
 
 | folder | holds |
 |---|---|
-| `rtl/`, `tb/`, `tests/`, `model/` | the frozen RTL of 1.0, the testbench, unit and four-state benches, the reference model and the Murphi models |
+| `rtl/`, `tb/`, `tests/`, `model/` | the frozen RTL of 1.0, the testbench, the unit, four-state, read return and mark command benches, the reference model and the Murphi models |
 | `constraints/`, `flow/`, `scripts/` | SDC by mode, the layout stages of 1.0 with the ECO stages of 1.1 and 1.2, those of 2.0 in `flow/2.0/`, and the project's scripts |
 | `eco/` | the patches and ECO scripts of 1.1, of 1.2 in `eco/1.2/`, and the RTL, constraints and bench patches of 2.0 in `eco/2.0/` |
 | `tools/` | everything that names the team's tools |
